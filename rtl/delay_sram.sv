@@ -1,0 +1,25 @@
+// Delay-line bank, 128 x 64, one read and one write port
+module delay_sram (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_ram (
+    .wclk     (wclk),
+    .rclk     (rclk),
+    .wen_in   (wen),
+    .waddr_in (waddr),
+    .wdata_in (wdata),
+    .wmask_in ({64{1'b1}}),
+    .ren_in   (ren),
+    .raddr_in (raddr),
+    .rdata_out(rdata)
+  );
+
+endmodule

@@ -1,0 +1,19 @@
+// Simulation model of the kit's ICGx1 clock gate: a latch open while the
+// clock is low, then an AND
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  always @(*) begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

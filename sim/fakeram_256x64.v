@@ -1,0 +1,25 @@
+// Simulation model of the kit's fakeram_256x64 with plain writes (the kit's
+// model ORs new data into the old word). A read returns the old word, and
+// the output is unknown after a cycle without ce_in, as in the kit's model.
+module fakeram_256x64 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [7:0]  addr_in,
+  input      [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 64'bx;
+    end
+  end
+
+endmodule
