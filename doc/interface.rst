@@ -249,9 +249,9 @@ exactly (30 bits for each of the real and imaginary part) and outputs
 ``yI = sat22((Re(s) + 64) >>> 7)`` and ``yQ = sat22((Im(s) + 64) >>> 7)``
 
 where ``>>>`` is an arithmetic shift and ``sat22`` clamps to
-[-2097152, 2097151]. Saturation is reached only at full-scale negative
-inputs and weights, for example every component -32768 and every weight
-component -2048.
+[-2097152, 2097151]. Only Q can saturate, and only at the most negative
+inputs and weights (every component -32768 and every weight component
+-2048).
 
 The modulator output of each partition is an 8-entry elastic buffer.
 ``modN_re_valid`` falls only when that buffer is empty. Any partition whose
@@ -313,7 +313,10 @@ Each partition stores its modulator's samples in a circular delay line of
 512 samples (256 words of two samples). Samples are indexed in arrival
 order. ``modN_smp_first`` marks the first sample of a symbol, and a symbol
 ends where the next one starts, so its length ``L`` is the distance between
-two marks. A symbol must be at least 64 samples long.
+two marks. A symbol must be at least 64 samples long, and the block's
+behaviour for a shorter one is not specified. Because a symbol's last
+outputs need the first samples of the next symbol, the last symbol before a
+pause in the returned samples finishes only when samples arrive again.
 
 The read side works on a read index ``R``, the index of the next sample
 position to produce. It produces a symbol of ``L`` output samples
@@ -323,7 +326,7 @@ position to produce. It produces a symbol of ``L`` output samples
 * The delay ``D_n`` is an unsigned number with 9 integer and 16 fraction
   bits. ``D_0`` is the working ``DELAY`` and ``D_{n+1} = clamp(D_n +
   DELAY_STEP, 0, 480.0)``. A ``DELAY`` above 480.0 is clamped at the
-  reload. Any clamp sets ``DLY_SAT``.
+  reload. A clamp of any of ``D_0`` to ``D_{L-1}`` sets ``DLY_SAT``.
 * The position is ``P_n = n * 2^16 - D_n`` in units of 2^-16 samples,
   relative to ``s0``. Its integer part is ``p = P_n >>> 16`` (it may be
   negative) and ``mu`` is bits [15:4] of ``P_n`` (12 bits).
@@ -331,6 +334,10 @@ position to produce. It produces a symbol of ``L`` output samples
   ``k = 0 .. TAPS-1`` with ``o_k = k - floor((TAPS-1)/2)``.
 * The phase is ``phi_n``, 24 bits: ``phi_0`` is the working ``PHASE`` and
   ``phi_{n+1} = (phi_n + PHASE_STEP) mod 2^24``.
+
+The read side takes all four working values when a symbol starts and keeps
+them to the symbol's end, so a commit applied by a held release affects only
+the symbols that start after it.
 
 Output sample ``n`` is produced only after every sample up to
 ``s0 + p + o_{TAPS-1}`` has been stored, and a sample counts as stored when
@@ -345,8 +352,8 @@ Farrow interpolator
 The interpolator is a Lagrange interpolator of order ``TAPS - 1`` in Farrow
 form, applied to I and Q alike. ``C[m][k]`` is the coefficient of
 ``mu^m`` in the Lagrange basis polynomial of node ``o_k``, multiplied by
-2^14 and rounded half away from zero. ``model/farrow_coefficients.py``
-generates the table for every ``TAPS`` from 4 to 8. With ``x_k`` the 16-bit
+2^14 and rounded half away from zero. ``model/tables.py`` generates the
+table for every ``TAPS`` from 4 to 8. With ``x_k`` the 16-bit
 samples:
 
 * ``c_m = (sum_k C[m][k] * x_k + 2^7) >>> 8`` for ``m = 0 .. TAPS-1``
@@ -373,7 +380,8 @@ Symbol release
 The top counts ``RELEASE_LATENCY`` core cycles from the edge that samples
 ``sym_strobe`` high and then sends one release pulse, which reaches the four
 partitions in the same cycle, 4 cycles later. A strobe during a count
-restarts it.
+restarts it, and a strobe on the count's last cycle starts a new count after
+the release. ``RELEASE_LATENCY`` of 0 acts as 1.
 
 At a release, a partition first copies its shadow registers into its working
 registers if ``CTRL.COMMIT`` is set, and the top clears ``COMMIT`` in the
@@ -496,4 +504,6 @@ Where requests meet
   0 by that read and as 1 by the next. A write of 1 that clears it in the
   cycle that it sets again leaves it set.
 * A weight set arriving during a swap: see `Weight stream and buffers`_.
+  When the 396th beat of a set is taken in the cycle of a swap, the swap
+  comes first and misses, and the completed set waits for the next slot.
 * Register accesses during a reset: see `Resets`_.
