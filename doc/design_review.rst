@@ -1,0 +1,187 @@
+Bohol-HBF design review
+=======================
+
+Before design work the plan was reviewed against the requirements. The review
+worked concrete cases through the plan and kept only faults it could show.
+DR-1 to DR-13 come from that review, and DR-14 to DR-19 from a second review
+of the revised plan. Every fix is part of the specification.
+
+Testbench runs are named by their plusargs. They are all in
+``tb/bohol_hbf_tb.sv`` and run with ``signoff run signoff/bohol_hbf.toml
+--only bench``. Their results come from sign-off and are not recorded here.
+Flow items are covered by runs of a later milestone, marked "not run yet".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The ``csr_*`` inputs went straight into ``core_clk`` flops. Their
+       8 ns input delay then fell inside the 1 ns crossing bound, so all 50
+       inputs and ``csr_rdata`` missed by about 7 ns. With ``reg_rst_n`` low
+       alone a request still reached the core.
+     - serious
+     - Every ``csr_*`` input is captured in ``reg_clk`` registers held by
+       ``reg_rst_n``, the registered request is synchronized, and
+       ``csr_ack`` and ``csr_rdata`` come from ``reg_clk`` registers.
+     - ``+test=reg_reset``, sign-off crossings check
+   * - DR-2
+     - ``dfe_rst_n2`` low in mid-traffic made FIFO 2 look full. Partition 2
+       stalled modulator 2 after about 400 samples, and the broadcast then
+       stalled all four partitions and ``fh_ready``.
+     - serious
+     - While a lane is in reset, the core side of its FIFO takes and discards
+       samples at the normal pace. The lane restarts once the FIFO holds its
+       start threshold.
+     - ``+test=dfe_reset``
+   * - DR-3
+     - A core reset alone at pair 1500 restarted the pair count at 0, so
+       pair 1501 took group 0's weights and every later symbol was split
+       across two real ones.
+     - serious
+     - ``fh_first`` restarts the count. After a core reset pairs are
+       discarded until ``fh_first``, and a symbol of other than 3168 pairs
+       sets ``SYM_LEN_ERR``.
+     - ``+test=core_reset``
+   * - DR-4
+     - A lost weight beat shifted every later set by one word and still
+       counted as complete. The swap was timed by the strobe, a symbol
+       behind the RE stream, so symbol 0 of a slot used the old weights and
+       symbol 1 was split.
+     - serious
+     - ``wt_first`` marks a set, and a set of other than 396 beats is dropped
+       with ``WT_LEN_ERR``. The swap happens when the ``fh_slot`` pair is
+       accepted, before its weight read.
+     - ``+test=weights``
+   * - DR-5
+     - A reload at 500.0 with a step of +2^-8 reached 512 within one
+       4384-sample symbol, wrapped to 0 and read unwritten words. At 8 taps,
+       delays up to 511 need 520 samples against the 512 stored.
+     - serious
+     - The delay clamps at 0 and at 480.0 and sets ``DLY_SAT``.
+     - ``+test=delay_range``
+   * - DR-6
+     - A beam change in four partitions takes 16 accesses (about 1.6 us), so
+       about one change in six spanned a release and sent a symbol with a
+       mixed beam.
+     - serious
+     - Shadow registers in each partition, copied into the working registers
+       of all four at the release after ``CTRL.COMMIT`` is set.
+     - ``+test=commit``
+   * - DR-7
+     - Modulator ``k`` holding ready low in cycles ``k`` mod 8 stalled the
+       broadcast in four cycles of eight, giving 250 M pairs/s against
+       355 M needed.
+     - serious
+     - Each partition raises a registered stall only from the fill of its
+       8-entry elastic buffer.
+     - ``+test=modulator_gaps``
+   * - DR-8
+     - After a stall two pairs frozen in adjacent stages reached a partition
+       one cycle apart, and the folded multiplier formed the Q products of
+       one from the other.
+     - serious
+     - The broadcast register loads a pair only if it loaded none at the
+       previous edge.
+     - ``+test=modulator_gaps``
+   * - DR-9
+     - At 7 and 8 taps and ``mu`` = 0.5, full-scale inputs rotated by -45
+       degrees reached 68,966 on I against 65,535 for the 17-bit lane.
+     - serious
+     - The interpolator output carries one more bit, and the rotator rounds
+       and saturates to 17 bits.
+     - ``+test=full_scale``, ``+test=vectors``
+   * - DR-10
+     - With 300 ps of tree in the top, 250 ps in a partition, half the skew
+       and late offsets on ``rclk`` and the tap capture registers, the
+       capture registers were clocked at 650 ps against the 600 ps limit.
+     - serious
+     - No offset on the capture registers, early offsets on the accumulator
+       and address registers, and about 220 ps of tree in each level.
+     - not run yet: the sign-off timing check's clock latency figure and the
+       project's flat insertion-delay check after the clock tree
+   * - DR-11
+     - Hold buffers at the 444 weight SRAM inputs (50 ps hold, about five
+       buffers an input) took about 13.5% of the top's cell area against
+       8%.
+     - serious
+     - The weight SRAM clocks run about 60 ps early as a scheduled offset.
+     - not run yet: the project's hold-buffer share script and skew table
+   * - DR-12
+     - With bumps 50 um apart and one source point a bump, the top's drop
+       over the partition row came to 2.4% to 5% against its 2%.
+     - serious
+     - Each rail's bumps about 35 um apart over the row, modelled as points
+       across each pad, and the drop derived from the row's power density.
+     - not run yet: the sign-off static IR drop check with the bump sources
+   * - DR-13
+     - At 0.12 um2 a cell the partition outline was about 20% small, since
+       every flop is a 0.36 um2 scan flop and no cell is under 0.087 um2.
+     - minor
+     - Flops counted apart, about 0.15 um2 a cell, giving a 107 x 72 um
+       partition and a 480 x 160 um die.
+     - not run yet: the synthesized cell area and the project's floorplan
+       check of utilization
+   * - DR-14
+     - Slot ``k+1``'s set completed only after slot ``k+1`` began. Every
+       later slot then swapped in the previous slot's set, and since a
+       complete set was always waiting, no further ``SWAP_MISS`` showed it.
+     - serious
+     - ``wt_first`` always restarts the fill of the inactive buffer, so the
+       newest set wins. A source starts slot ``k+1``'s set only after slot
+       ``k``'s ``fh_slot`` pair is accepted.
+     - ``+test=weights``
+   * - DR-15
+     - The read side had no symbol end. With 4384-sample symbols and strobes
+       8919 or 8920 cycles apart, releases dropped or repeated samples at
+       boundaries, and with a lane in reset the read side ran about 75
+       samples into the next symbol.
+     - serious
+     - The symbol length comes from the ``mod_smp_first`` marks. The read
+       side produces exactly ``L`` samples and waits, and a release during a
+       symbol is held, a second one merged.
+     - ``+test=symbol_length``, ``+test=dfe_reset``
+   * - DR-16
+     - Resets asserted asynchronously reached synchronous-reset flops beside
+       running ones, with an untimed edge, partial clears and a metastable
+       ready.
+     - serious
+     - Two plain flops after each reset synchronizer, so assertion and
+       release are both clocked and timed.
+     - sign-off timing (the reset flops' paths are timed),
+       ``+test=core_reset``
+   * - DR-17
+     - A core reset in mid-symbol could leave the returned sample stream
+       misaligned or the read side waiting for good.
+     - serious
+     - After a core reset ``mod_smp_ready`` stays high and samples are
+       discarded until ``mod_smp_first``. A release starts reading only at a
+       stored symbol start, else it sets ``NO_START``.
+     - ``+test=core_reset``, ``+test=symbol_length``
+   * - DR-18
+     - After a core reset RE pairs went out weighted by whatever the SRAMs
+       held from power-up.
+     - serious
+     - Zero weights are broadcast while the active buffer has no valid set,
+       and pairs keep flowing so framing holds.
+     - ``+test=weights``, ``+test=core_reset``
+   * - DR-19
+     - Counted from the clock port, about 440 ps of insertion delay left the
+       650 ps and 450 ps port budgets no room in a 1 ns cycle.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers
+       (``at_mean_arrival`` in the constraints, as in sign-off's timing
+       check), and hold at inputs with a minimum delay of 0 from the same
+       arrival. The insertion delay becomes a balancing requirement for
+       integration, and the port registers must lie close to the mean
+       arrival.
+     - not run yet: the sign-off timing check of port budgets and port
+       register skew after the clock tree
+
+DR-19 needs no change to the RTL. The integration side is given in the
+Bohol-HBF integration notes, Port budgets.

@@ -1,0 +1,73 @@
+// Register port, reg_clk side
+//
+// Every csr_* input is registered at the port. The port then runs its own
+// four-phase handshake with the core domain: request rises only once the
+// core's acknowledge has fallen from the previous access, and falls on the
+// edge that takes the acknowledge and the read data. csr_ack then stays high
+// until csr_req falls, so a core reset in mid-access repeats the access
+// instead of dropping csr_ack early.
+module hbf_csr_port (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        csr_req,
+  input  logic        csr_write,
+  input  logic [15:0] csr_addr,
+  input  logic [31:0] csr_wdata,
+  output logic        csr_ack,
+  output logic [31:0] csr_rdata,
+
+  output logic        request,
+  output logic        write,
+  output logic [15:0] address,
+  output logic [31:0] write_data,
+  input  logic        core_ack,
+  input  logic [31:0] core_rdata
+);
+
+  // Port registers
+  logic req_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_q <= 1'b0;
+      write <= 1'b0;
+      address <= 16'd0;
+      write_data <= 32'd0;
+    end else begin
+      req_q <= csr_req;
+      write <= csr_write;
+      address <= csr_addr;
+      write_data <= csr_wdata;
+    end
+  end
+
+  // Handshake with the core
+  logic ack_sync;
+  logic response;
+  logic issue;
+
+  sync_2ff u_ack_sync (
+    .clk(clk),
+    .d  (core_ack),
+    .q  (ack_sync)
+  );
+
+  assign response = request & ack_sync;
+  assign issue = req_q & ~request & ~csr_ack & ~ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= 1'b0;
+      csr_ack <= 1'b0;
+      csr_rdata <= 32'd0;
+    end else begin
+      request <= issue | (request & ~ack_sync);
+      csr_ack <= response | (csr_ack & req_q);
+      if (response) begin
+        csr_rdata <= core_rdata;
+      end
+    end
+  end
+
+endmodule
