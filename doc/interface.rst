@@ -191,7 +191,7 @@ refuses transfers:
      - lane N's FIFO read side and its output register
    * - ``reg_rst_n``
      - ``csr_ack`` low, no request captured
-     - the register port's holding registers
+     - the register port's request and acknowledge
 
 A core reset alone also has these effects, which last beyond the reset:
 
@@ -212,8 +212,9 @@ again from the first sample of the next symbol that the read side starts.
 The lane then starts as described under `DFE lanes`_.
 
 A register port reset alone discards a request in progress. The core side
-still completes an access that it has started. A request raised after the
-reset ends is served normally.
+still completes an access that it has started, which includes a request
+captured in the two cycles before the port's logic enters reset. A request
+raised after the reset ends is served normally.
 
 Fronthaul RE stream
 -------------------
@@ -388,9 +389,10 @@ registers if ``CTRL.COMMIT`` is set, and the top clears ``COMMIT`` in the
 same cycle. The read side then starts the next stored symbol with ``D`` and
 ``phi`` reloaded from the working registers. If it is still producing the
 previous symbol, the release is held and the next symbol starts as soon as
-the previous one ends. A second release while one is held is merged with
-it. A release that finds no stored symbol start ahead of the read side is
-ignored and sets ``NO_START``.
+the previous one ends (which needs the next symbol's start to be stored). A
+second release while one is held is merged with it. A release that reaches
+an idle read side with no stored symbol start is ignored and sets
+``NO_START``.
 
 DFE lanes
 ---------
@@ -498,8 +500,11 @@ Where requests meet
 * A write of ``COMMIT`` in the same cycle as the release that clears it
   leaves ``COMMIT`` set for the following release. The release applies the
   shadow values as they were before any write in that cycle.
-* A write to a shadow register in the cycle of a committed release reaches
-  the shadow register only, and is applied at the next committed release.
+* A write to a shadow register in the cycle in which a committed release
+  copies the shadow registers reaches the shadow register only, and is
+  applied at the next committed release. From the register port, whose
+  accesses take several ``reg_clk`` cycles, a write that completes before
+  ``COMMIT`` is set is always applied at the next release.
 * A sticky bit that sets in the cycle that a read samples it is returned as
   0 by that read and as 1 by the next. A write of 1 that clears it in the
   cycle that it sets again leaves it set.

@@ -134,15 +134,18 @@ two words always separate the oldest word that the read side can address from
 the next word that the write side may overwrite.
 
 The delay accumulator is a one-cycle loop with one add and one clamp, and the
-same cycle derives both bank read addresses, which end at the SRAM address
-pins. The read data then passes the bank select that orders the taps and is
-captured in the same cycle, after the 218 ps access (240 ps with the 10%
-derate for a typical-only view). These two paths set the clock schedule in
-`Clock tree and scheduled skew`_.
+same cycle derives both bank read addresses. They are registered in flops
+that drive the SRAM address pins directly, so the loop itself no longer ends
+at the pins. The read data then passes the bank select that orders the taps
+and is captured in the same cycle, after the 218 ps access (240 ps with the
+10% derate for a typical-only view). These two paths set the clock schedule
+in `Clock tree and scheduled skew`_.
 
 The interpolator is a Lagrange interpolator of order ``TAPS - 1`` in Farrow
-form with fixed coefficients. ``TAPS`` is a parameter of ``hbf_subarray``. We
-plan 6, and every value from 4 to 8 gives the same throughput.
+form with fixed coefficients. ``TAPS`` is a parameter of ``hbf_subarray``,
+and every value from 4 to 8 gives the same throughput. The plan had 6. At the
+first synthesis 6 taps gave about 53,000 cells a partition, so ``TAPS`` is 4,
+the value nearest the planned 24,000 (see runs/synth_taps.rst).
 ``model/tables.py`` generates the coefficients and the sine table into
 ``rtl/hbf_tables_pkg.sv``. The interpolator output has 18 bits, one more than
 the lane, because Lagrange interpolators of order 6 and 7 overshoot. At

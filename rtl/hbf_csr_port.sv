@@ -26,16 +26,20 @@ module hbf_csr_port (
 );
 
   // Port registers
+  // Address and data load only between accesses and have no reset, so the
+  // core never samples them while a port reset clears them.
   logic req_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_q <= 1'b0;
-      write <= 1'b0;
-      address <= 16'd0;
-      write_data <= 32'd0;
     end else begin
       req_q <= csr_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request) begin
       write <= csr_write;
       address <= csr_addr;
       write_data <= csr_wdata;
@@ -53,21 +57,25 @@ module hbf_csr_port (
     .q  (ack_sync)
   );
 
+  logic ack_held;
+
   assign response = request & ack_sync;
-  assign issue = req_q & ~request & ~csr_ack & ~ack_sync;
+  assign issue = req_q & ~request & ~ack_held & ~ack_sync;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request <= 1'b0;
-      csr_ack <= 1'b0;
+      ack_held <= 1'b0;
       csr_rdata <= 32'd0;
     end else begin
       request <= issue | (request & ~ack_sync);
-      csr_ack <= response | (csr_ack & req_q);
+      ack_held <= response | (ack_held & req_q);
       if (response) begin
         csr_rdata <= core_rdata;
       end
     end
   end
+
+  assign csr_ack = ack_held & ~rst;
 
 endmodule

@@ -81,9 +81,10 @@ module hbf_register_bus (
 
   assign block = access_address[15:8];
 
+  // Partition registers sit at offsets 0x00 to 0x0f of each block
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      partition[n] = block == 8'(n + 1);
+      partition[n] = (block == 8'(n + 1)) & (access_address[7:4] == 4'd0);
     end
   end
 

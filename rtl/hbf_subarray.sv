@@ -2,7 +2,7 @@
 // the delay line, interpolator and rotator to the DFE lane, and the
 // partition registers.
 module hbf_subarray #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,0 +1,143 @@
+# hbf_subarray constraints, in ps and fF
+
+# Mode
+# Sign-off names the mode in HBF_SDC_MODE (func or shift). The flow leaves it
+# unset and gets functional clocks with scan_en free, so that repair sees the
+# functional paths and the shift paths together.
+if {[info exists ::env(HBF_SDC_MODE)]} {
+  set sdc_mode $::env(HBF_SDC_MODE)
+} else {
+  set sdc_mode flow
+}
+if {$sdc_mode ni {func shift flow}} {
+  error "HBF_SDC_MODE is $sdc_mode; it must be func, shift or flow"
+}
+
+# Clocks
+# The functional clocks come first, because the flow takes the first -period
+# in this file as the synthesis target.
+if {$sdc_mode ne "shift"} {
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
+  create_clock -name dfe_clk -period 2034.5 [get_ports dfe_clk]
+  set_clock_uncertainty -setup 30 [get_clocks core_clk]
+  set_clock_uncertainty -setup 61 [get_clocks dfe_clk]
+} else {
+  create_clock -name core_clk -period 5000 [get_ports core_clk]
+  create_clock -name dfe_clk -period 5000 [get_ports dfe_clk]
+  set_clock_uncertainty -setup 150 [all_clocks]
+}
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable
+# scan_en is the scan flops' shift enable and the clock gates' test enable.
+# Each sign-off mode holds it at its own value, and the flow leaves it free.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register files have a typical view only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Port drivers and loads
+# These come ahead of every port delay, because at_mean_arrival times the
+# clock tree and a later load would not reach it.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk dfe_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# Port budgets
+# Every budget counts from the mean clock arrival at our registers, as the
+# top's do at its own.
+#
+# South edge: mod_* and lane_* reach the top's ports through a buffer in the
+# top's 15 um strip along the die edge. We give the strip 50 ps, about 30 ps
+# for its buffer and wire at SS and 20 ps for the offset between our port
+# registers and the top's mean clock arrival. The top has 450 ps on mod_*
+# each way and 1000 ps out on the lane, so we take 500 ps and 1050 ps.
+#
+# North edge: re_*, cfg_* and sym_* are launched by top flops and cross the
+# top to our edge, and re_stall and cfg_r* end at top flops. Of the 970 ps
+# that setup uncertainty leaves, the top's clock-to-output and route get
+# about half, so each of these ports has 500 ps outside, in and out.
+#
+# In shift mode every port has 2000 ps, 40% of the period. The tester holds
+# the functional ports, and the top's scan ports keep 1500 ps, which leaves
+# 500 ps for the route across the top.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set dfe_edge [at_mean_arrival dfe_clk]
+
+if {$sdc_mode eq "shift"} {
+  set north_budget 2000
+  set modulator_budget 2000
+  set lane_budget 2000
+} else {
+  set north_budget 500
+  set modulator_budget 500
+  set lane_budget 1050
+}
+
+# RE broadcast, register bus and release, north edge, core_clk
+set north_in [get_ports -filter "direction == input" {re_* cfg_* sym_*}]
+set north_out [get_ports -filter "direction == output" {re_* cfg_*}]
+set_input_delay {*}$core_edge -max $north_budget $north_in
+set_input_delay {*}$core_edge -min 0 $north_in
+set_output_delay {*}$core_edge -max $north_budget $north_out
+set_output_delay {*}$core_edge -min 0 $north_out
+
+# Modulator, south edge, core_clk
+set modulator_in [get_ports -filter "direction == input" mod_*]
+set modulator_out [get_ports -filter "direction == output" mod_*]
+set_input_delay {*}$core_edge -max $modulator_budget $modulator_in
+set_input_delay {*}$core_edge -min 0 $modulator_in
+set_output_delay {*}$core_edge -max $modulator_budget $modulator_out
+set_output_delay {*}$core_edge -min 0 $modulator_out
+
+# DFE lane, south edge, dfe_clk
+set_output_delay {*}$dfe_edge -max $lane_budget [get_ports lane_*]
+set_output_delay {*}$dfe_edge -min 0 [get_ports lane_*]
+
+# Scan chains
+# Chains 0 to 3 are on core_clk and chain 4 on dfe_clk.
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$core_edge -max 2000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  set_output_delay {*}$core_edge -max 2000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  set_input_delay {*}$dfe_edge -max 2000 [get_ports {scan_in[4]}]
+  set_input_delay {*}$dfe_edge -min 0 [get_ports {scan_in[4]}]
+  set_output_delay {*}$dfe_edge -max 2000 [get_ports {scan_out[4]}]
+  set_output_delay {*}$dfe_edge -min 0 [get_ports {scan_out[4]}]
+} else {
+  # Scan outputs are observed only while shifting. In functional mode they
+  # follow the last flop of each chain and nothing reads them. Before the
+  # flow stitches the chains, the scan inputs drive nothing and the outputs
+  # are tied low, so there is no path to cut yet.
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
+    set_false_path -to [get_ports scan_out*]
+  }
+}
+
+# Lane FIFO crossing
+# The FIFO's Gray pointers pass through two-flop synchronizers each way, and
+# its storage is read on dfe_clk only once the synchronized write pointer
+# covers the entry. These are the only paths between the two clocks. Each is
+# bounded to one core_clk period without clock latency, and has no hold
+# check, since the clocks have no fixed phase.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfe_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks dfe_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dfe_clk]
+set_false_path -hold -from [get_clocks dfe_clk] -to [get_clocks core_clk]
+
+# Resets
+# Both reset ports are asynchronous and reach only reset synchronizers, one
+# in each clock. They are bounded like the crossings, with no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n dfe_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n dfe_rst_n}]

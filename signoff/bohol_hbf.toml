@@ -1,0 +1,100 @@
+# Sign-off of the bohol_hbf top level
+include = "signoff/bohol_hbf.limits.toml"
+design = "designs/bohol_hbf.json"
+
+[files]
+synth = "build/bohol_hbf/results/asap7/bohol_hbf/base/1_2_yosys.v"
+odb = "build/bohol_hbf/results/asap7/bohol_hbf/base/6_final.odb"
+gds = "build/bohol_hbf/results/asap7/bohol_hbf/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bohol_hbf.sdc"]
+vars = { HBF_SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bohol_hbf.sdc"]
+vars = { HBF_SDC_MODE = "shift" }
+
+# Port budgets beside the specification's
+[[timing.port]]
+name = ["core_clk", "dfe_clk*", "reg_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Resets are bounded by set_max_delay, and scan ports are timed in shift mode.
+[[timing.port]]
+name = ["core_rst_n", "dfe_rst_n*", "reg_rst_n", "scan_*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# Views of the partition as its own flow writes them, one corner a session
+[[macro]]
+name = "hbf_subarray"
+lef = "build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray.lef"
+gds = "build/hbf_subarray/results/asap7/hbf_subarray/base/6_final.gds"
+lib = { slow = "build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray_slow.lib", typical = "build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray_typ.lib", fast = "build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray_fast.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.request"]
+reason = "register port request into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.write", "u_csr_port.address*", "u_csr_port.write_data*"]
+reason = "access held by the handshake, loaded on core_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bus.ack"]
+reason = "core acknowledge back into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bus.read_data*"]
+reason = "read data held until the request falls, taken on reg_clk only with the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+to = ["u_core_reset.*", "u_reg_reset.*"]
+reason = "asynchronous reset ports into the top's own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "dfe_rst_n*"]
+to = ["u_subarray*"]
+reason = "each partition synchronizes these resets into both of its clocks, and its own sign-off checks those synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_subarray*"]
+reason = "outside shift mode the tester holds the scan inputs, and inside a partition scan_en blocks them"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"

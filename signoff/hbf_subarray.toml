@@ -1,0 +1,99 @@
+# Sign-off of the hbf_subarray partition
+include = "signoff/hbf_subarray.limits.toml"
+design = "designs/hbf_subarray.json"
+
+[files]
+synth = "build/hbf_subarray/results/asap7/hbf_subarray/base/1_2_yosys.v"
+odb = "build/hbf_subarray/results/asap7/hbf_subarray/base/6_final.odb"
+gds = "build/hbf_subarray/results/asap7/hbf_subarray/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hbf_subarray.sdc"]
+vars = { HBF_SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hbf_subarray.sdc"]
+vars = { HBF_SDC_MODE = "shift" }
+
+# Port budgets
+# The top's budgets less its south strip and route, as derived in the SDC.
+[[timing.port]]
+name = ["core_clk", "dfe_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["re_*", "cfg_*", "sym_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["mod_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["lane_*"]
+modes = ["func"]
+output_ns = [0.0, 1.05]
+load_ff = 5.0
+
+# Resets are bounded by set_max_delay, and scan ports are timed in shift mode.
+[[timing.port]]
+name = ["core_rst_n", "dfe_rst_n", "scan_*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Macros
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# The weight SRAMs stand in the top's part of the bench.
+[[macro]]
+name = "fakeram_256x64"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo.write_gray*"]
+reason = "lane FIFO write pointer, Gray coded, into dfe_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo.read_gray*"]
+reason = "lane FIFO read pointer, Gray coded, back into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_fifo.g_entry*"]
+reason = "lane FIFO storage, read on dfe_clk only once the synchronized write pointer covers the entry"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dfe_rst_n"]
+reason = "asynchronous reset ports, each synchronized into both clocks"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
