@@ -31,20 +31,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "dfe_clk0", "period_ns": 2.0345, "target_ns": 2.0345},
-    {"port": "dfe_clk1", "period_ns": 2.0345, "target_ns": 2.0345},
-    {"port": "dfe_clk2", "period_ns": 2.0345, "target_ns": 2.0345},
-    {"port": "dfe_clk3", "period_ns": 2.0345, "target_ns": 2.0345},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "dfe_clk0",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    },
+    {
+      "port": "dfe_clk1",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    },
+    {
+      "port": "dfe_clk2",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    },
+    {
+      "port": "dfe_clk3",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "dfe_rst_n0", "active": "low", "sync": false},
-    {"port": "dfe_rst_n1", "active": "low", "sync": false},
-    {"port": "dfe_rst_n2", "active": "low", "sync": false},
-    {"port": "dfe_rst_n3", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "dfe_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "dfe_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "dfe_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "dfe_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bohol_hbf_tb",
@@ -53,7 +101,9 @@
       "tb/bohol_hbf_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=modulator_gaps",
@@ -65,20 +115,33 @@
       "+test=dfe_reset",
       "+test=reg_reset",
       "+test=symbol_length",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/hbf_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "hbf_subarray"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "hbf_subarray"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/bohol_hbf/config.mk",
-    "sdc": ["constraints/bohol_hbf.sdc"]
+    "sdc": [
+      "constraints/bohol_hbf.sdc"
+    ]
   },
-  "goal": {"figure": "cell_area_um2", "claimed": null},
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Programmable FIR Filter Architecture", "Self-Timed DFIR"]
+    "documents": [
+      "Programmable FIR Filter Architecture",
+      "Self-Timed DFIR"
+    ]
   }
 }

@@ -23,12 +23,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "dfe_clk", "period_ns": 2.0345, "target_ns": 2.0345}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "dfe_clk",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "dfe_rst_n", "active": "low", "sync": false}
+    {
+      "port": "dfe_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bohol_hbf_tb",
@@ -45,7 +61,9 @@
       "tb/bohol_hbf_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "instance": "dut.u_subarray0",
     "plusargs": [
       "+test=workload",
@@ -58,20 +76,31 @@
       "+test=dfe_reset",
       "+test=reg_reset",
       "+test=symbol_length",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/hbf_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/hbf_subarray/config.mk",
-    "sdc": ["constraints/hbf_subarray.sdc"]
+    "sdc": [
+      "constraints/hbf_subarray.sdc"
+    ]
   },
-  "goal": {"figure": "cell_area_um2", "claimed": null},
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Programmable FIR Filter Architecture", "Self-Timed DFIR"]
+    "documents": [
+      "Programmable FIR Filter Architecture",
+      "Self-Timed DFIR"
+    ]
   }
 }
