@@ -8,15 +8,15 @@ module hbf_farrow #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   win_valid,
-  input  logic [TAPS*32-1:0]     win_taps,
-  input  logic [SIDE_BITS-1:0]   win_side,
+  input  logic                   window_valid,
+  input  logic [TAPS*32-1:0]     window_taps,
+  input  logic [SIDE_BITS-1:0]   window_side,
   output logic                   tail_strobe,
   output logic [SIDE_BITS-1:0]   tail_side,
-  output logic                   f_valid,
-  output logic signed [17:0]     f_i,
-  output logic signed [17:0]     f_q,
-  output logic [SIDE_BITS-1:0]   f_side
+  output logic                   out_valid,
+  output logic signed [17:0]     out_i,
+  output logic signed [17:0]     out_q,
+  output logic [SIDE_BITS-1:0]   out_side
 );
 
   localparam int HALF = TAPS / 2;
@@ -32,13 +32,13 @@ module hbf_farrow #(
     if (rst) begin
       second_half <= 1'b0;
     end else begin
-      second_half <= win_valid;
+      second_half <= window_valid;
     end
   end
 
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      x[k] = second_half ? win_taps[32*k+16 +: 16] : win_taps[32*k +: 16];
+      x[k] = second_half ? window_taps[32*k+16 +: 16] : window_taps[32*k +: 16];
     end
   end
 
@@ -46,9 +46,9 @@ module hbf_farrow #(
   logic signed [31:0] product [TAPS][TAPS];
 
   for (genvar m = 0; m < TAPS; m++) begin : g_row
-    for (genvar k = 0; k < TAPS; k++) begin : g_col
-      localparam int COEF = hbf_tables_pkg::farrow_coef(TAPS, m, k);
-      assign product[m][k] = 32'(x[k]) * COEF;
+    for (genvar k = 0; k < TAPS; k++) begin : g_column
+      localparam int C_MK = hbf_tables_pkg::farrow_coef(TAPS, m, k);
+      assign product[m][k] = 32'(x[k]) * C_MK;
     end
   end
 
@@ -57,47 +57,47 @@ module hbf_farrow #(
   logic                     sum_odd;
   logic signed [31:0]       sum_low [TAPS];
   logic signed [31:0]       sum_high [TAPS];
-  logic signed [31:0]       part_low [TAPS];
-  logic signed [31:0]       part_high [TAPS];
+  logic signed [31:0]       partial_low [TAPS];
+  logic signed [31:0]       partial_high [TAPS];
 
   always_comb begin
     for (int m = 0; m < TAPS; m++) begin
-      part_low[m] = '0;
-      part_high[m] = '0;
+      partial_low[m] = '0;
+      partial_high[m] = '0;
       for (int k = 0; k < HALF; k++) begin
-        part_low[m] = part_low[m] + product[m][k];
+        partial_low[m] = partial_low[m] + product[m][k];
       end
       for (int k = HALF; k < TAPS; k++) begin
-        part_high[m] = part_high[m] + product[m][k];
+        partial_high[m] = partial_high[m] + product[m][k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < TAPS; m++) begin
-      sum_low[m] <= part_low[m];
-      sum_high[m] <= part_high[m];
+      sum_low[m] <= partial_low[m];
+      sum_high[m] <= partial_high[m];
     end
   end
 
-  logic                     coef_valid;
-  logic                     coef_odd;
-  logic signed [C_BITS-1:0] coef [TAPS];
-  logic [SIDE_BITS-1:0]     coef_side;
-  logic signed [31:0]       coef_total [TAPS];
+  logic                     coefficient_valid;
+  logic                     coefficient_odd;
+  logic signed [C_BITS-1:0] coefficient [TAPS];
+  logic [SIDE_BITS-1:0]     coefficient_side;
+  logic signed [31:0]       coefficient_total [TAPS];
 
   always_comb begin
     for (int m = 0; m < TAPS; m++) begin
-      coef_total[m] = sum_low[m] + sum_high[m] + 32'sd128;
+      coefficient_total[m] = sum_low[m] + sum_high[m] + 32'sd128;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < TAPS; m++) begin
-      coef[m] <= coef_total[m][C_BITS+7:8];
+      coefficient[m] <= coefficient_total[m][C_BITS+7:8];
     end
     if (sum_valid & ~sum_odd) begin
-      coef_side <= win_side;
+      coefficient_side <= window_side;
     end
   end
 
@@ -105,13 +105,13 @@ module hbf_farrow #(
     if (rst) begin
       sum_valid <= 1'b0;
       sum_odd <= 1'b0;
-      coef_valid <= 1'b0;
-      coef_odd <= 1'b0;
+      coefficient_valid <= 1'b0;
+      coefficient_odd <= 1'b0;
     end else begin
-      sum_valid <= win_valid | second_half;
+      sum_valid <= window_valid | second_half;
       sum_odd <= second_half;
-      coef_valid <= sum_valid;
-      coef_odd <= sum_odd;
+      coefficient_valid <= sum_valid;
+      coefficient_odd <= sum_odd;
     end
   end
 
@@ -121,30 +121,30 @@ module hbf_farrow #(
   logic signed [H_BITS-1:0] step_h [STAGES+1];
   logic [SIDE_BITS-1:0]     step_side [STAGES+1];
 
-  assign step_valid[0] = coef_valid;
-  assign step_odd[0] = coef_odd;
-  assign step_h[0] = H_BITS'(coef[TAPS-1]);
-  assign step_side[0] = coef_side;
+  assign step_valid[0] = coefficient_valid;
+  assign step_odd[0] = coefficient_odd;
+  assign step_h[0] = H_BITS'(coefficient[TAPS-1]);
+  assign step_side[0] = coefficient_side;
 
   for (genvar j = 1; j <= STAGES; j++) begin : g_step
     localparam int M = TAPS - 1 - j;
     localparam int DEPTH = 2 * (j - 1);
 
-    logic signed [C_BITS-1:0] c_delayed;
+    logic signed [C_BITS-1:0] coefficient_delayed;
 
     if (DEPTH == 0) begin : g_direct
-      assign c_delayed = coef[M];
+      assign coefficient_delayed = coefficient[M];
     end else begin : g_delay
-      logic signed [C_BITS-1:0] c_line [DEPTH];
+      logic signed [C_BITS-1:0] coefficient_shift [DEPTH];
 
       always_ff @(posedge clk) begin
-        c_line[0] <= coef[M];
+        coefficient_shift[0] <= coefficient[M];
         for (int d = 1; d < DEPTH; d++) begin
-          c_line[d] <= c_line[d-1];
+          coefficient_shift[d] <= coefficient_shift[d-1];
         end
       end
 
-      assign c_delayed = c_line[DEPTH-1];
+      assign coefficient_delayed = coefficient_shift[DEPTH-1];
     end
 
     hbf_horner_stage #(
@@ -157,7 +157,7 @@ module hbf_farrow #(
       .in_valid (step_valid[j-1]),
       .in_odd   (step_odd[j-1]),
       .in_h     (step_h[j-1]),
-      .in_c     (c_delayed),
+      .in_c     (coefficient_delayed),
       .in_side  (step_side[j-1]),
       .out_valid(step_valid[j]),
       .out_odd  (step_odd[j]),
@@ -184,17 +184,17 @@ module hbf_farrow #(
       pending_i <= limited;
     end
     if (step_valid[STAGES] & step_odd[STAGES]) begin
-      f_i <= pending_i;
-      f_q <= limited;
-      f_side <= step_side[STAGES];
+      out_i <= pending_i;
+      out_q <= limited;
+      out_side <= step_side[STAGES];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      f_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      f_valid <= step_valid[STAGES] & step_odd[STAGES];
+      out_valid <= step_valid[STAGES] & step_odd[STAGES];
     end
   end
 

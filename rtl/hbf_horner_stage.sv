@@ -21,6 +21,7 @@ module hbf_horner_stage #(
   localparam int SUM_BITS = H_BITS + 14;
 
   // Split multiply, mu in two 6-bit halves
+  // The side value carries mu in its low twelve bits.
   logic                           mid_valid;
   logic                           mid_odd;
   logic signed [PRODUCT_BITS-1:0] product_high;

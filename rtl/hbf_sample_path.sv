@@ -1,4 +1,4 @@
-// Sample path of a partition: delay line, Farrow interpolator and rotator.
+// Sample path of a partition, with the delay line, Farrow interpolator and rotator.
 // Returned samples are packed two to a word into two delay-line banks. The read
 // side interpolates each output sample from a window of TAPS samples at a
 // fractional delay, rotates it by the accumulated phase and queues it for the
@@ -90,107 +90,107 @@ module hbf_sample_path #(
 
   // Read side
   logic        retire;
-  logic        pin_first_pair;
-  logic        pin_extra_pair;
-  logic        pin_last_pair;
-  logic        pin_swap;
-  logic        slot_odd;
-  logic        slot_same;
-  logic        slot_reload;
-  logic        slot_first;
-  logic [11:0] slot_mu;
-  logic [9:0]  slot_angle;
+  logic        read_first_pair;
+  logic        read_extra_pair;
+  logic        read_last_pair;
+  logic        read_swap;
+  logic        sample_odd;
+  logic        sample_same_word;
+  logic        sample_reload;
+  logic        sample_first;
+  logic [11:0] sample_mu;
+  logic [9:0]  sample_angle;
 
   hbf_sample_read #(
     .TAPS       (TAPS),
     .QUEUE_DEPTH(QUEUE_DEPTH)
   ) u_read (
-    .clk           (clk),
-    .rst           (rst),
-    .start         (start),
-    .delay         (delay),
-    .delay_step    (delay_step),
-    .phase         (phase),
-    .phase_step    (phase_step),
-    .accepted      (accepted),
-    .stored        (stored),
-    .mark_valid    (mark_valid),
-    .mark_index    (mark_index),
-    .mark_take     (mark_take),
-    .read_index    (read_index),
-    .out_space     (out_space),
-    .retire        (retire),
-    .ren           (ren),
-    .raddr0        (raddr0),
-    .raddr1        (raddr1),
-    .pin_first_pair(pin_first_pair),
-    .pin_extra_pair(pin_extra_pair),
-    .pin_last_pair (pin_last_pair),
-    .pin_swap      (pin_swap),
-    .slot_odd      (slot_odd),
-    .slot_same     (slot_same),
-    .slot_reload   (slot_reload),
-    .slot_first    (slot_first),
-    .slot_mu       (slot_mu),
-    .slot_angle    (slot_angle),
-    .dly_sat_event (dly_sat_event),
-    .no_start_event(no_start_event)
+    .clk             (clk),
+    .rst             (rst),
+    .start           (start),
+    .delay           (delay),
+    .delay_step      (delay_step),
+    .phase           (phase),
+    .phase_step      (phase_step),
+    .accepted        (accepted),
+    .stored          (stored),
+    .mark_valid      (mark_valid),
+    .mark_index      (mark_index),
+    .mark_take       (mark_take),
+    .read_index      (read_index),
+    .out_space       (out_space),
+    .retire          (retire),
+    .ren             (ren),
+    .raddr0          (raddr0),
+    .raddr1          (raddr1),
+    .read_first_pair (read_first_pair),
+    .read_extra_pair (read_extra_pair),
+    .read_last_pair  (read_last_pair),
+    .read_swap       (read_swap),
+    .sample_odd      (sample_odd),
+    .sample_same_word(sample_same_word),
+    .sample_reload   (sample_reload),
+    .sample_first    (sample_first),
+    .sample_mu       (sample_mu),
+    .sample_angle    (sample_angle),
+    .dly_sat_event   (dly_sat_event),
+    .no_start_event  (no_start_event)
   );
 
-  logic                win_valid;
-  logic [TAPS*32-1:0]  win_taps;
-  logic [11:0]         win_mu;
-  logic [9:0]          win_angle;
-  logic                win_first;
+  logic                window_valid;
+  logic [TAPS*32-1:0]  window_taps;
+  logic [11:0]         window_mu;
+  logic [9:0]          window_angle;
+  logic                window_first;
 
   hbf_tap_window #(
     .TAPS(TAPS)
   ) u_window (
-    .clk           (clk),
-    .rst           (rst),
-    .rdata0        (rdata0),
-    .rdata1        (rdata1),
-    .pin_first_pair(pin_first_pair),
-    .pin_extra_pair(pin_extra_pair),
-    .pin_last_pair (pin_last_pair),
-    .pin_swap      (pin_swap),
-    .slot_odd      (slot_odd),
-    .slot_same     (slot_same),
-    .slot_reload   (slot_reload),
-    .slot_first    (slot_first),
-    .slot_mu       (slot_mu),
-    .slot_angle    (slot_angle),
-    .win_valid     (win_valid),
-    .win_taps      (win_taps),
-    .win_mu        (win_mu),
-    .win_angle     (win_angle),
-    .win_first     (win_first)
+    .clk             (clk),
+    .rst             (rst),
+    .rdata0          (rdata0),
+    .rdata1          (rdata1),
+    .read_first_pair (read_first_pair),
+    .read_extra_pair (read_extra_pair),
+    .read_last_pair  (read_last_pair),
+    .read_swap       (read_swap),
+    .sample_odd      (sample_odd),
+    .sample_same_word(sample_same_word),
+    .sample_reload   (sample_reload),
+    .sample_first    (sample_first),
+    .sample_mu       (sample_mu),
+    .sample_angle    (sample_angle),
+    .window_valid    (window_valid),
+    .window_taps     (window_taps),
+    .window_mu       (window_mu),
+    .window_angle    (window_angle),
+    .window_first    (window_first)
   );
 
   // Interpolator
   // The angle and first flag ride with mu through the Horner steps.
   logic                  tail_strobe;
   logic [SIDE_BITS-1:0]  tail_side;
-  logic                  f_valid;
-  logic signed [17:0]    f_i;
-  logic signed [17:0]    f_q;
-  logic [SIDE_BITS-1:0]  f_side;
+  logic                  farrow_valid;
+  logic signed [17:0]    farrow_i;
+  logic signed [17:0]    farrow_q;
+  logic [SIDE_BITS-1:0]  farrow_side;
 
   hbf_farrow #(
     .TAPS     (TAPS),
     .SIDE_BITS(SIDE_BITS)
   ) u_farrow (
-    .clk        (clk),
-    .rst        (rst),
-    .win_valid  (win_valid),
-    .win_taps   (win_taps),
-    .win_side   ({win_first, win_angle, win_mu}),
-    .tail_strobe(tail_strobe),
-    .tail_side  (tail_side),
-    .f_valid    (f_valid),
-    .f_i        (f_i),
-    .f_q        (f_q),
-    .f_side     (f_side)
+    .clk         (clk),
+    .rst         (rst),
+    .window_valid(window_valid),
+    .window_taps (window_taps),
+    .window_side ({window_first, window_angle, window_mu}),
+    .tail_strobe (tail_strobe),
+    .tail_side   (tail_side),
+    .out_valid   (farrow_valid),
+    .out_i       (farrow_i),
+    .out_q       (farrow_q),
+    .out_side    (farrow_side)
   );
 
   // Rotation
@@ -206,22 +206,22 @@ module hbf_sample_path #(
     .cos_value(cos_value)
   );
 
-  logic        res_valid;
-  logic [33:0] res_data;
-  logic        res_first;
+  logic        result_valid;
+  logic [33:0] result_data;
+  logic        result_first;
 
   hbf_rotator u_rotator (
     .clk      (clk),
     .rst      (rst),
-    .f_valid  (f_valid),
-    .f_i      (f_i),
-    .f_q      (f_q),
-    .f_first  (f_side[22]),
+    .in_valid (farrow_valid),
+    .in_i     (farrow_i),
+    .in_q     (farrow_q),
+    .in_first (farrow_side[22]),
     .sin_value(sin_value),
     .cos_value(cos_value),
-    .res_valid(res_valid),
-    .res_data (res_data),
-    .res_first(res_first)
+    .out_valid(result_valid),
+    .out_data (result_data),
+    .out_first(result_first)
   );
 
   hbf_output_queue #(
@@ -229,9 +229,9 @@ module hbf_sample_path #(
   ) u_queue (
     .clk      (clk),
     .rst      (rst),
-    .in_valid (res_valid),
-    .in_data  (res_data),
-    .in_first (res_first),
+    .in_valid (result_valid),
+    .in_data  (result_data),
+    .in_first (result_first),
     .out_space(out_space),
     .out_valid(out_valid),
     .out_data (out_data),

@@ -1,9 +1,8 @@
-// Delay-line read side: symbol control, delay and phase accumulators, bank addresses.
-// A release starts the stored symbol at the read index, reloading the delay and
-// phase from the working registers. Every output sample takes one issue cycle,
-// which derives both bank addresses from the delay accumulator, and a second
-// read cycle for the next word pair (a third for the first window of a symbol
-// at eight taps). The symbol ends when the read index reaches the next mark.
+// Read side of the delay line. A release starts the stored symbol at its mark and
+// loads the delay and phase accumulators from the working registers. Every output
+// sample takes one issue cycle, which derives both bank addresses from the delay,
+// and a second read cycle for the next word pair (a third for the first window of
+// a symbol at eight taps). The symbol ends when the read index reaches the next mark.
 module hbf_sample_read #(
   parameter int TAPS = 6,
   parameter int QUEUE_DEPTH = 8
@@ -26,16 +25,16 @@ module hbf_sample_read #(
   output logic        ren,
   output logic [6:0]  raddr0,
   output logic [6:0]  raddr1,
-  output logic        pin_first_pair,
-  output logic        pin_extra_pair,
-  output logic        pin_last_pair,
-  output logic        pin_swap,
-  output logic        slot_odd,
-  output logic        slot_same,
-  output logic        slot_reload,
-  output logic        slot_first,
-  output logic [11:0] slot_mu,
-  output logic [9:0]  slot_angle,
+  output logic        read_first_pair,
+  output logic        read_extra_pair,
+  output logic        read_last_pair,
+  output logic        read_swap,
+  output logic        sample_odd,
+  output logic        sample_same_word,
+  output logic        sample_reload,
+  output logic        sample_first,
+  output logic [11:0] sample_mu,
+  output logic [9:0]  sample_angle,
   output logic        dly_sat_event,
   output logic        no_start_event
 );
@@ -52,14 +51,13 @@ module hbf_sample_read #(
   logic        held;
   logic        reload_pending;
   logic        first_pending;
-  logic        sat_pending;
+  logic        saturation_pending;
   logic [8:0]  bank1_base;
   logic [8:0]  bank0_base;
-  logic [24:0] delay_acc;
-  logic [16:0] delay_inc;
-  logic [23:0] phase_acc;
-  logic [23:0] phase_inc;
-  logic        prev_swap;
+  logic [24:0] delay_accumulator;
+  logic [16:0] delay_increment;
+  logic [23:0] phase_accumulator;
+  logic [23:0] phase_increment;
   logic [5:0]  outstanding;
 
   logic        issue;
@@ -73,7 +71,7 @@ module hbf_sample_read #(
   assign begin_symbol = ~busy & (start | held) & mark_valid;
   assign mark_take = begin_symbol;
 
-  // Issue conditions, evaluated in the cycle before the issue cycle
+  // Issue conditions, one cycle ahead
   logic        evaluate;
   logic        at_mark;
   logic        have_sample;
@@ -81,26 +79,26 @@ module hbf_sample_read #(
   logic [10:0] stored_reach;
   logic        stored_ok;
   logic        credit_ok;
-  logic [8:0]  delay_whole;
-  logic        delay_part;
+  logic [8:0]  delay_integer;
+  logic        delay_has_fraction;
 
-  assign delay_whole = delay_acc[24:16];
-  assign delay_part = |delay_acc[15:0];
+  assign delay_integer = delay_accumulator[24:16];
+  assign delay_has_fraction = |delay_accumulator[15:0];
   assign evaluate = busy & ~issue & ~extra_cycle;
   assign at_mark = mark_valid & (mark_index == read_index);
   assign have_sample = accepted != read_index;
   assign stored_lead = stored - read_index;
-  assign stored_reach = {{2{stored_lead[8]}}, stored_lead} + {2'b00, delay_whole} + {10'd0, delay_part};
+  assign stored_reach = {{2{stored_lead[8]}}, stored_lead} + {2'b00, delay_integer} + {10'd0, delay_has_fraction};
   assign stored_ok = $signed(stored_reach) > 11'(OFFSET_LAST);
   assign credit_ok = outstanding < {1'b0, out_space} + CREDIT_BASE;
 
-  // Delay step with clamp at 0 and 480.0
+  // Delay step, clamped to 0 and 480.0
   logic [25:0] delay_sum;
   logic        delay_under;
   logic        delay_over;
   logic [24:0] delay_next;
 
-  assign delay_sum = {1'b0, delay_acc} + {{9{delay_inc[16]}}, delay_inc};
+  assign delay_sum = {1'b0, delay_accumulator} + {{9{delay_increment[16]}}, delay_increment};
   assign delay_under = delay_sum[25];
   assign delay_over = ~delay_sum[25] & (delay_sum[24:0] > DELAY_MAX);
   assign delay_next = delay_under ? '0 : (delay_over ? DELAY_MAX : delay_sum[24:0]);
@@ -112,11 +110,11 @@ module hbf_sample_read #(
   // Bank addresses of the first word pair
   logic [8:0]  bank1_sum;
   logic [8:0]  bank0_sum;
-  logic [15:0] fraction_neg;
+  logic [15:0] fraction_negated;
 
-  assign bank1_sum = bank1_base + ~delay_whole + {8'd0, ~delay_part};
-  assign bank0_sum = bank0_base + ~delay_whole + {8'd0, ~delay_part};
-  assign fraction_neg = ~delay_acc[15:0] + 16'd1;
+  assign bank1_sum = bank1_base + ~delay_integer + {8'd0, ~delay_has_fraction};
+  assign bank0_sum = bank0_base + ~delay_integer + {8'd0, ~delay_has_fraction};
+  assign fraction_negated = ~delay_accumulator[15:0] + 16'd1;
 
   // Symbol state and accumulators
   always_ff @(posedge clk) begin
@@ -125,20 +123,20 @@ module hbf_sample_read #(
       held <= 1'b0;
       reload_pending <= 1'b0;
       first_pending <= 1'b0;
-      sat_pending <= 1'b0;
+      saturation_pending <= 1'b0;
       read_index <= '0;
       bank1_base <= '0;
       bank0_base <= '0;
-      delay_acc <= '0;
-      delay_inc <= '0;
-      phase_acc <= '0;
-      phase_inc <= '0;
+      delay_accumulator <= '0;
+      delay_increment <= '0;
+      phase_accumulator <= '0;
+      phase_increment <= '0;
       issue <= 1'b0;
       dly_sat_event <= 1'b0;
       no_start_event <= 1'b0;
     end else begin
       issue <= evaluate & ~at_mark & have_sample & stored_ok & credit_ok;
-      dly_sat_event <= issue & sat_pending;
+      dly_sat_event <= issue & saturation_pending;
       no_start_event <= ~busy & start & ~mark_valid;
 
       if (begin_symbol) begin
@@ -153,25 +151,25 @@ module hbf_sample_read #(
         busy <= 1'b1;
         reload_pending <= 1'b1;
         first_pending <= 1'b1;
-        sat_pending <= reload_over;
+        saturation_pending <= reload_over;
         read_index <= mark_index;
         bank1_base <= mark_index + BANK1_BIAS;
         bank0_base <= mark_index + BANK0_BIAS;
-        delay_acc <= reload_over ? DELAY_MAX : delay;
-        delay_inc <= delay_step;
-        phase_acc <= phase;
-        phase_inc <= phase_step;
+        delay_accumulator <= reload_over ? DELAY_MAX : delay;
+        delay_increment <= delay_step;
+        phase_accumulator <= phase;
+        phase_increment <= phase_step;
       end else if (evaluate & at_mark) begin
         busy <= 1'b0;
       end else if (issue) begin
         reload_pending <= 1'b0;
         first_pending <= 1'b0;
-        sat_pending <= delay_under | delay_over;
+        saturation_pending <= delay_under | delay_over;
         read_index <= read_index + 9'd1;
         bank1_base <= bank1_base + 9'd1;
         bank0_base <= bank0_base + 9'd1;
-        delay_acc <= delay_next;
-        phase_acc <= phase_acc + phase_inc;
+        delay_accumulator <= delay_next;
+        phase_accumulator <= phase_accumulator + phase_increment;
       end
     end
   end
@@ -186,17 +184,17 @@ module hbf_sample_read #(
       last_cycle <= 1'b0;
       after_extra <= 1'b0;
       ren <= 1'b0;
-      pin_first_pair <= 1'b0;
-      pin_extra_pair <= 1'b0;
-      pin_last_pair <= 1'b0;
+      read_first_pair <= 1'b0;
+      read_extra_pair <= 1'b0;
+      read_last_pair <= 1'b0;
     end else begin
       extra_cycle <= issue & EXTRA & reload_pending;
       last_cycle <= (issue & ~(EXTRA & reload_pending)) | extra_cycle;
       after_extra <= extra_cycle;
       ren <= issue | extra_cycle | last_cycle;
-      pin_first_pair <= issue;
-      pin_extra_pair <= extra_cycle;
-      pin_last_pair <= last_cycle;
+      read_first_pair <= issue;
+      read_extra_pair <= extra_cycle;
+      read_last_pair <= last_cycle;
     end
   end
 
@@ -204,7 +202,7 @@ module hbf_sample_read #(
     if (issue) begin
       raddr1 <= bank1_sum[8:2];
       raddr0 <= bank0_sum[8:2];
-      pin_swap <= bank1_sum[1];
+      read_swap <= bank1_sum[1];
     end else if (extra_cycle) begin
       raddr1 <= raddr1 - 7'd1;
       raddr0 <= raddr0 - 7'd1;
@@ -214,17 +212,30 @@ module hbf_sample_read #(
     end
   end
 
-  // Per-sample values for the window and the interpolator
+  // Per-sample values
   always_ff @(posedge clk) begin
     if (issue) begin
-      prev_swap <= bank1_sum[1];
-      slot_odd <= bank1_sum[0] ^ EXTRA;
-      slot_same <= bank1_sum[1] == prev_swap;
-      slot_reload <= reload_pending;
-      slot_first <= first_pending;
-      slot_mu <= fraction_neg[15:4];
-      slot_angle <= phase_acc[23:14];
+      sample_odd <= bank1_sum[0] ^ EXTRA;
+      sample_first <= first_pending;
+      sample_mu <= fraction_negated[15:4];
+      sample_angle <= phase_accumulator[23:14];
     end
+  end
+
+  // Fifth word source
+  if (EXTRA) begin : g_extra
+    logic previous_swap;
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        previous_swap <= bank1_sum[1];
+        sample_same_word <= bank1_sum[1] == previous_swap;
+        sample_reload <= reload_pending;
+      end
+    end
+  end else begin : g_no_extra
+    assign sample_same_word = 1'b0;
+    assign sample_reload = 1'b0;
   end
 
   // Output credit
@@ -241,7 +252,7 @@ module hbf_sample_read #(
   // Invariants
   always @(posedge clk) begin
     if (!rst) begin
-      assert (delay_acc <= DELAY_MAX);
+      assert (delay_accumulator <= DELAY_MAX);
       assert (accepted - read_index <= 9'd24);
       assert (!(issue && extra_cycle));
       assert (outstanding <= 6'd16 + CREDIT_BASE);

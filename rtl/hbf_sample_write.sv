@@ -1,4 +1,4 @@
-// Delay-line write side: sample packing, write guard and symbol-start mark
+// Write side of the delay line, with sample packing, write guard and symbol-start mark
 module hbf_sample_write (
   input  logic        clk,
   input  logic        rst,

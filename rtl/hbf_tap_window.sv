@@ -1,4 +1,8 @@
-// Tap window: bank select of the read data and tap alignment
+// Tap window of the interpolator. A window is read as two word pairs, each
+// sorted into lower and upper word by bank. The first pair is held until the
+// second arrives, and the samples are shifted so that tap 0 is the first sample
+// of the window. At eight taps a window at an odd position also needs the sample
+// below its first pair.
 module hbf_tap_window #(
   parameter int TAPS = 6
 ) (
@@ -6,21 +10,21 @@ module hbf_tap_window #(
   input  logic                 rst,
   input  logic [63:0]          rdata0,
   input  logic [63:0]          rdata1,
-  input  logic                 pin_first_pair,
-  input  logic                 pin_extra_pair,
-  input  logic                 pin_last_pair,
-  input  logic                 pin_swap,
-  input  logic                 slot_odd,
-  input  logic                 slot_same,
-  input  logic                 slot_reload,
-  input  logic                 slot_first,
-  input  logic [11:0]          slot_mu,
-  input  logic [9:0]           slot_angle,
-  output logic                 win_valid,
-  output logic [TAPS*32-1:0]   win_taps,
-  output logic [11:0]          win_mu,
-  output logic [9:0]           win_angle,
-  output logic                 win_first
+  input  logic                 read_first_pair,
+  input  logic                 read_extra_pair,
+  input  logic                 read_last_pair,
+  input  logic                 read_swap,
+  input  logic                 sample_odd,
+  input  logic                 sample_same_word,
+  input  logic                 sample_reload,
+  input  logic                 sample_first,
+  input  logic [11:0]          sample_mu,
+  input  logic [9:0]           sample_angle,
+  output logic                 window_valid,
+  output logic [TAPS*32-1:0]   window_taps,
+  output logic [11:0]          window_mu,
+  output logic [9:0]           window_angle,
+  output logic                 window_first
 );
 
   localparam bit EXTRA = (TAPS == 8);
@@ -28,12 +32,9 @@ module hbf_tap_window #(
 
   // Read data stage
   logic        data_first_pair;
-  logic        data_extra_pair;
   logic        data_last_pair;
   logic        data_swap;
   logic        data_odd;
-  logic        data_same;
-  logic        data_reload;
   logic        data_first;
   logic [11:0] data_mu;
   logic [9:0]  data_angle;
@@ -41,24 +42,20 @@ module hbf_tap_window #(
   always_ff @(posedge clk) begin
     if (rst) begin
       data_first_pair <= 1'b0;
-      data_extra_pair <= 1'b0;
       data_last_pair <= 1'b0;
     end else begin
-      data_first_pair <= pin_first_pair;
-      data_extra_pair <= pin_extra_pair;
-      data_last_pair <= pin_last_pair;
+      data_first_pair <= read_first_pair;
+      data_last_pair <= read_last_pair;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_swap <= pin_swap;
-    if (pin_last_pair) begin
-      data_odd <= slot_odd;
-      data_same <= slot_same;
-      data_reload <= slot_reload;
-      data_first <= slot_first;
-      data_mu <= slot_mu;
-      data_angle <= slot_angle;
+    data_swap <= read_swap;
+    if (read_last_pair) begin
+      data_odd <= sample_odd;
+      data_first <= sample_first;
+      data_mu <= sample_mu;
+      data_angle <= sample_angle;
     end
   end
 
@@ -103,9 +100,27 @@ module hbf_tap_window #(
   // the previous window's first word, or that window's own fifth word when
   // the position did not move. The first window of a symbol read it itself.
   if (EXTRA) begin : g_extra
+    logic        data_extra_pair;
+    logic        data_same_word;
+    logic        data_reload;
     logic [31:0] extra_read;
     logic [31:0] last_extra;
     logic [31:0] last_first_high;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        data_extra_pair <= 1'b0;
+      end else begin
+        data_extra_pair <= read_extra_pair;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_last_pair) begin
+        data_same_word <= sample_same_word;
+        data_reload <= sample_reload;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (data_extra_pair) begin
@@ -113,7 +128,7 @@ module hbf_tap_window #(
       end
     end
 
-    assign extra_sample = data_reload ? extra_read : (data_same ? last_extra : last_first_high);
+    assign extra_sample = data_reload ? extra_read : (data_same_word ? last_extra : last_first_high);
 
     always_ff @(posedge clk) begin
       if (data_last_pair) begin
@@ -129,19 +144,19 @@ module hbf_tap_window #(
   always_ff @(posedge clk) begin
     if (data_last_pair) begin
       for (int k = 0; k < TAPS; k++) begin
-        win_taps[32*k +: 32] <= data_odd ? line[k + 1] : line[k + BASE];
+        window_taps[32*k +: 32] <= data_odd ? line[k + 1] : line[k + BASE];
       end
-      win_mu <= data_mu;
-      win_angle <= data_angle;
-      win_first <= data_first;
+      window_mu <= data_mu;
+      window_angle <= data_angle;
+      window_first <= data_first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      win_valid <= 1'b0;
+      window_valid <= 1'b0;
     end else begin
-      win_valid <= data_last_pair;
+      window_valid <= data_last_pair;
     end
   end
 
