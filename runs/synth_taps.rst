@@ -22,8 +22,8 @@ register files.
    * - 4
      - 26,818
      - 3,372
-     - see below
-     -
+     - 34,333
+     - 4,907
    * - 5
      - 34,437
      - 4,199
@@ -38,6 +38,8 @@ register files.
 At 6 taps the sample path alone takes about 32,000 cells against the plan's
 17,100. Most of it is the 36 constant products of the Farrow sums and the five
 Horner stages, each a 26 x 13 multiplier folded over I and Q. Four taps come
-nearest to 24,000, so ``TAPS`` is 4. Throughput does not depend on ``TAPS``.
+nearest to 24,000, so ``TAPS`` is 4, at 34,333 cells in the flow's count
+(43% over the plan, and within the specification's bar of 48,000).
+Throughput does not depend on ``TAPS``.
 The flow's count runs about 30% above the quick count because it keeps the
 hierarchy and maps without ABC.

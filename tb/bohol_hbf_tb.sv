@@ -228,9 +228,11 @@ module bohol_hbf_tb;
                      signed_field(longint'(value[33:17]), 17));
   endfunction
 
-  // Reset edge counts, per domain, in rising edges since the port last changed
+  // Reset edge counts, per domain, in rising edges since the port last changed. The core
+  // counts run from the port's own edges as well, because a pulse shorter than a cycle is
+  // never low at a clock edge and still resets the domain.
 
-  int core_low_edges;
+  int core_fall_edges;
   bit core_reset_acted;
   int core_high_edges;
   int reg_low_edges;
@@ -245,7 +247,7 @@ module bohol_hbf_tb;
   // after it rises. Entry is at the 2nd edge, and the two spare edges allow for the
   // clock-to-output of the port flops.
   function automatic bit core_held();
-    return (!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 4);
+    return core_fall_edges >= 4 && (!core_rst_n || core_high_edges <= 4);
   endfunction
 
   function automatic bit core_live();
@@ -464,6 +466,8 @@ module bohol_hbf_tb;
   int sample_length [LANES];
   int sample_mode;
   bit smp_enable [LANES];
+  bit smp_gaps;
+  bit smp_waiting [LANES];
   int smp_symbol [LANES];
   int smp_position [LANES];
   int smp_length [LANES];
@@ -814,18 +818,18 @@ module bohol_hbf_tb;
     bit any_stall;
     cycle++;
     if (core_rst_n) begin
-      core_low_edges = 0;
       if (core_high_edges < 1000000)
         core_high_edges++;
     end else begin
       core_high_edges = 0;
-      core_low_edges++;
     end
+    if (core_fall_edges < 1000000)
+      core_fall_edges++;
 
     // everything in flight is lost once the logic is in reset
-    if (!core_rst_n && core_low_edges == 3)
+    if (core_fall_edges == 3)
       core_reset_model();
-    if (!core_rst_n && core_low_edges == 4)
+    if (core_fall_edges == 4)
       core_reset_acted = 1;
 
     if (core_reset_acted && core_held()) begin
@@ -884,6 +888,7 @@ module bohol_hbf_tb;
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
+      smp_waiting[lane] = smp_valid[lane] && !smp_ready[lane];
       if (smp_valid[lane] && smp_ready[lane])
         smp_accept(lane);
     end
@@ -921,9 +926,14 @@ module bohol_hbf_tb;
     wt_data <= wt_queue.size() > 0 ? wt_queue[0].data : '0;
     wt_first <= wt_queue.size() > 0 ? wt_queue[0].first : 1'b0;
 
+    // a slow modulator offers a sample in about one cycle of three, and never withdraws one
+    // that waits for ready
     for (int lane = 0; lane < LANES; lane++) begin
       re_ready[lane] <= ready_for_cycle(lane, cycle + 1);
-      smp_valid[lane] <= smp_enable[lane] && core_reset_acted;
+      if (smp_gaps && !smp_waiting[lane])
+        smp_valid[lane] <= smp_enable[lane] && core_reset_acted && $urandom % 3 == 0;
+      else
+        smp_valid[lane] <= smp_enable[lane] && core_reset_acted;
       smp_data[lane] <= smp_next_data[lane];
       smp_first[lane] <= smp_position[lane] == 0;
     end
@@ -937,6 +947,12 @@ module bohol_hbf_tb;
       sym_strobe <= 0;
     end
   end
+
+  always @(negedge core_rst_n)
+    core_fall_edges = 0;
+
+  always @(posedge core_rst_n)
+    core_high_edges = 0;
 
   function automatic void core_reset_model();
     weights_reset();
@@ -1377,14 +1393,33 @@ module bohol_hbf_tb;
 
   task automatic test_modulator_gaps();
     int lengths [$];
+    longint first_strobe;
     longint stall_start;
     longint accepted_before;
     lengths = '{1024, 1024, 1024};
     set_sample_plan(lengths, 1024);
     bring_up();
     push_weight_set(BEATS, 1);
+
+    // the delay climbs by 1/64 a sample, from below one sample to about 16 at the end of a symbol
+    for (int lane = 0; lane < LANES; lane++)
+      write_beam(lane, 0.25 * lane, 1.0 / 64.0, 0.1 * lane, 24'h0011aa * (lane + 1));
+    commit();
     wait_weights_taken();
-    void'(schedule_strobes(cycle + 100, lengths));
+    first_strobe = cycle + 100;
+    void'(schedule_strobes(first_strobe, lengths));
+
+    // Slow sample return through the first symbol and into the second. The read side
+    // then keeps waiting for the write side, at small delays for samples not yet stored
+    // and at large ones for the next symbol's mark, and it must never read ahead of either.
+    fork
+      begin
+        wait_until(first_strobe);
+        smp_gaps = 1;
+        wait_until(first_strobe + 3600);
+        smp_gaps = 0;
+      end
+    join_none
 
     // modulator N low in cycles N mod 8, then a long stall on modulator 2
     ready_mode = 1;
@@ -1410,6 +1445,23 @@ module bohol_hbf_tb;
     wait_until(stall_start + 300);
     if (fh_accepted != accepted_before)
       fail($sformatf("fronthaul took %0d pairs while modulator 2 was stalled", fh_accepted - accepted_before));
+
+    // A short stall leaves a few pairs in each buffer, which moves the entry where the next
+    // fill starts. A longer stall, a cycle later each round, then fills the buffer, so that
+    // over the rounds the oldest pair of a full buffer sits in each of its entries.
+    for (int round = 0; round < 14; round++) begin
+      stall_start = cycle + 100;
+      for (int lane = 0; lane < LANES; lane++) begin
+        stall_from[lane] = stall_start;
+        stall_to[lane] = stall_start + 6;
+      end
+      wait_until(stall_start + 100);
+      for (int lane = 0; lane < LANES; lane++) begin
+        stall_from[lane] = stall_start + 100 + round;
+        stall_to[lane] = stall_start + 140 + round;
+      end
+      wait_until(stall_start + 140 + round);
+    end
 
     wait_outputs_done();
     wait_lanes_done(10000.0);
@@ -1684,6 +1736,7 @@ module bohol_hbf_tb;
     longint reset_cycle;
     int released;
     int post_lengths [$];
+    longint checked_before [LANES];
     lengths = '{1024, 1024, 1024, 1024, 1024, 1024, 1024, 1024};
     set_sample_plan(lengths, 1024);
     bring_up();
@@ -1757,6 +1810,41 @@ module bohol_hbf_tb;
     if (swap_count != 2)
       fail($sformatf("%0d swaps, expected 2 (one before and one after the reset)", swap_count));
     check_top_status();
+
+    // Reset pulses of a fifth of a cycle, between two rising edges and in the middle of a
+    // symbol. A pulse must clear the registers like a long reset, and every lane must
+    // produce the next symbol released.
+    reg_write(ADDR_LATENCY, 32'd80);
+    post_lengths = '{1024};
+    for (int pulse = 0; pulse <= 4; pulse++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        checked_before[lane] = lane_checked[lane];
+      released = releases;
+      void'(schedule_strobes(cycle + 1200, post_lengths));
+      wait_releases(released + 1);
+      wait_cycles(1000 + 37 * pulse);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_checked[lane] < checked_before[lane] + 300)
+          fail($sformatf("lane %0d produced %0d samples of the symbol released after %0d reset pulses", lane,
+                         lane_checked[lane] - checked_before[lane], pulse));
+      end
+      if (pulse == 4)
+        break;
+
+      @(negedge core_clk);
+      #(0.1 * core_period);
+      core_rst_n = 0;
+      #(0.2 * core_period);
+      core_rst_n = 1;
+      while (!core_live())
+        @(negedge core_clk);
+      if (pulse == 0)
+        reg_check(ADDR_LATENCY, 32'd64, "RELEASE_LATENCY after a reset pulse");
+    end
+    wait_lanes_done(10000.0);
+    check_top_status();
+    for (int lane = 0; lane < LANES; lane++)
+      check_lane_status(lane);
   endtask
 
   task automatic test_dfe_reset();
@@ -2061,7 +2149,7 @@ module bohol_hbf_tb;
     errors = 0;
     checks_on = 0;
     cycle = 0;
-    core_low_edges = 0;
+    core_fall_edges = 0;
     core_high_edges = 0;
     core_reset_acted = 0;
     reg_reset_acted = 0;
@@ -2107,6 +2195,7 @@ module bohol_hbf_tb;
       smp_data[lane] = '0;
       smp_first[lane] = 0;
       smp_enable[lane] = 1;
+      smp_waiting[lane] = 0;
       smp_symbol[lane] = 0;
       smp_position[lane] = 0;
       smp_length[lane] = SYMBOL;
@@ -2140,6 +2229,7 @@ module bohol_hbf_tb;
     last_ready_low = -1000;
     last_ready_stall = -1000;
     ready_mode = 0;
+    smp_gaps = 0;
     re_mode = 0;
     sample_mode = 0;
     weight_mode = 0;
