@@ -105,17 +105,21 @@ set_output_delay {*}$dfe_edge -max $lane_budget [get_ports lane_*]
 set_output_delay {*}$dfe_edge -min 0 [get_ports lane_*]
 
 # Scan chains
-# Chains 0 to 3 are on core_clk and chain 4 on dfe_clk.
-if {$sdc_mode eq "shift"} {
-  set_input_delay {*}$core_edge -max 2000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-  set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-  set_output_delay {*}$core_edge -max 2000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-  set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-  set_input_delay {*}$dfe_edge -max 2000 [get_ports {scan_in[4]}]
-  set_input_delay {*}$dfe_edge -min 0 [get_ports {scan_in[4]}]
-  set_output_delay {*}$dfe_edge -max 2000 [get_ports {scan_out[4]}]
-  set_output_delay {*}$dfe_edge -min 0 [get_ports {scan_out[4]}]
-} else {
+# Chains 0 to 3 are on core_clk and chain 4 on dfe_clk. The ports keep the
+# north edge's budget in every mode, so that the first and last flop of each
+# chain have a requirement outside shift mode too.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core_edge -max $north_budget $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max $north_budget $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$dfe_edge -max $north_budget [get_ports {scan_in[4]}]
+set_input_delay {*}$dfe_edge -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$dfe_edge -max $north_budget [get_ports {scan_out[4]}]
+set_output_delay {*}$dfe_edge -min 0 [get_ports {scan_out[4]}]
+
+if {$sdc_mode ne "shift"} {
   # Scan outputs are observed only while shifting. In functional mode they
   # follow the last flop of each chain and nothing reads them. Before the
   # flow stitches the chains, the scan inputs drive nothing and the outputs

@@ -1,0 +1,141 @@
+# Bohol-HBF build: synthesis, floorplan and placement of both levels
+#
+# Each stage runs when the content of its inputs changes. build/LEVEL/stamps
+# holds a hash of each stage's inputs, rewritten only when it differs.
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD_EXE ?= $(shell command -v openroad)
+YOSYS_EXE ?= $(shell command -v yosys)
+PYTHON ?= python3
+
+# Threads a tool may use: 4 for CI-size runs, 8 for a full placement
+NUM_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  PROJECT_ROOT=$(ROOT) LEVEL_BUILD=$(BUILD)/$(1) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(2) \
+  OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE)
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Inputs of each stage
+synth_inputs = designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc \
+  flow/scripts/synth.tcl
+floorplan_inputs = flow/scripts/floorplan.py flow/scripts/scan_swap.tcl flow/scripts/pdn_$(1).tcl
+place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/place_repair.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# Stamps stay in place between runs
+.SECONDARY:
+
+# Settings of some stages: the lines of config.mk under their headings
+STAGE_HEADINGS := Synthesis|Timing corners|Floorplan|Placement|Clock tree|Finishing
+config_section = awk 'BEGIN { keep = 1 } /^\# ($(STAGE_HEADINGS))/ { keep = /^\# ($(2))/ } keep' flow/$(1)/config.mk
+
+# $(1) level, $(2) stage, $(3) input files, $(4) config.mk headings
+define stage_hash
+$(BUILD)/$(1)/stamps/$(2).hash: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3); $(call config_section,$(1),$(4)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+LEVELS := hbf_subarray bohol_hbf
+$(foreach level,$(LEVELS),$(eval $(call stage_hash,$(level),synth,$(call synth_inputs,$(level)),Synthesis|Timing corners)))
+$(foreach level,$(LEVELS),$(eval $(call stage_hash,$(level),floorplan,$(call floorplan_inputs,$(level)),Floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call stage_hash,$(level),place,$(call place_inputs,$(level)),Placement)))
+$(eval $(call stage_hash,hbf_subarray,abstract,flow/scripts/write_views.tcl,Timing corners))
+
+# Synthesis
+$(BUILD)/%/stamps/synth.done: $(BUILD)/%/stamps/synth.hash
+	$(call orfs,$*,$(NUM_CORES)) clean_synth
+	$(call orfs,$*,$(NUM_CORES)) synth
+	touch $@
+
+# Floorplan: outline, macros and pins from the synthesized database, then
+# the stock steps with our hooks
+$(BUILD)/%/stamps/floorplan.done: $(BUILD)/%/stamps/synth.done $(BUILD)/%/stamps/floorplan.hash
+	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/floorplan.py $* \
+	  $(call results,$*)/1_synth.odb $(BUILD)/$*/floorplan
+	$(call orfs,$*,$(NUM_CORES)) do-floorplan
+	touch $@
+
+# Global placement, the part that CI runs
+$(BUILD)/%/stamps/global_place.done: $(BUILD)/%/stamps/floorplan.done $(BUILD)/%/stamps/place.hash
+	$(call orfs,$*,$(NUM_CORES)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Detailed placement, with setup repair ahead of it (place_repair.tcl)
+$(BUILD)/%/stamps/place.done: $(BUILD)/%/stamps/global_place.done
+	$(call orfs,$*,$(NUM_CORES)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Placed timing, size and Vt mix, and a picture of the placement
+$(BUILD)/%/placed_timing.rpt: $(BUILD)/%/stamps/place.done flow/scripts/report_placed.tcl \
+    flow/scripts/layout_picture.py
+	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed PLACED_STAGE=3_place REPORT_FILE=$@
+	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/layout_picture.py \
+	  $(call results,$*)/3_place.odb $(BUILD)/$*/placed.png > $(BUILD)/$*/placed_colours.txt
+
+# Partition views for the top, one corner per session so that each view
+# keeps its own corner's clock-to-output
+PARTITION_VIEWS := $(addprefix $(call results,hbf_subarray)/hbf_subarray,.lef _slow.lib _fast.lib)
+$(BUILD)/hbf_subarray/stamps/abstract.done: $(BUILD)/hbf_subarray/stamps/place.done \
+    $(BUILD)/hbf_subarray/stamps/abstract.hash
+	for corner in slow fast; do \
+	  $(call orfs,hbf_subarray,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=write_views_$$corner CORNERS=$$corner VIEW_SOURCE=3_place || exit 1; \
+	done
+	touch $@
+
+# The top needs the partition's views before synthesis
+$(BUILD)/bohol_hbf/stamps/synth.done: $(BUILD)/hbf_subarray/stamps/abstract.done
+
+# CI checks on the globally placed partition
+.PHONY: check-placed-hbf_subarray
+check-placed-hbf_subarray: $(BUILD)/hbf_subarray/stamps/global_place.done
+	$(call orfs,hbf_subarray,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_placed CHECK_SDC=$(ROOT)/constraints/hbf_subarray.sdc \
+	  PLACED_ODB=$(call results,hbf_subarray)/3_3_place_gp.odb
+	$(OPENROAD_EXE) -python -exit -no_splash scripts/check_floorplan.py hbf_subarray \
+	  flow/hbf_subarray/config.mk $(call results,hbf_subarray)/2_floorplan.odb \
+	  $(call results,hbf_subarray)/3_3_place_gp.odb
+
+# Targets
+.PHONY: help synth-hbf_subarray place-hbf_subarray abstract-hbf_subarray \
+  synth-bohol_hbf place-bohol_hbf ci-flow
+help:
+	@echo "targets: synth-hbf_subarray place-hbf_subarray abstract-hbf_subarray"
+	@echo "         synth-bohol_hbf place-bohol_hbf ci-flow"
+	@echo "variables: NUM_CORES=$(NUM_CORES)"
+
+synth-hbf_subarray: $(BUILD)/hbf_subarray/stamps/synth.done
+place-hbf_subarray: $(BUILD)/hbf_subarray/placed_timing.rpt
+abstract-hbf_subarray: $(BUILD)/hbf_subarray/stamps/abstract.done
+synth-bohol_hbf: $(BUILD)/bohol_hbf/stamps/synth.done
+place-bohol_hbf: $(BUILD)/bohol_hbf/placed_timing.rpt
+
+# Sign-off's early checks on the same database
+.PHONY: early-hbf_subarray
+early-hbf_subarray: $(BUILD)/hbf_subarray/stamps/global_place.done
+	signoff run signoff/hbf_subarray.toml --early $(call results,hbf_subarray)/3_3_place_gp.odb
+
+ci-flow: check-placed-hbf_subarray early-hbf_subarray
+
+# Clock tree, routing, views and sign-off follow the same pattern and come
+# in later milestones: cts-LEVEL, route-LEVEL, final-LEVEL, signoff.

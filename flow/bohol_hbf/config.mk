@@ -1,0 +1,73 @@
+# bohol_hbf top: four hbf_subarray partitions and six weight SRAMs
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = bohol_hbf
+export DESIGN_NICKNAME  = bohol_hbf
+
+LEVEL_CONFIG_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_ROOT ?= $(abspath $(LEVEL_CONFIG_DIR)/../..)
+FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow/scripts
+LEVEL_BUILD  ?= $(PROJECT_ROOT)/build/bohol_hbf
+
+# Partition views written by its placed database
+PARTITION = $(PROJECT_ROOT)/build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray
+SRAM_LEF  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Synthesis
+DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/bohol_hbf.json)
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SDC_FILE           ?= $(PROJECT_ROOT)/constraints/bohol_hbf.sdc
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_SLANG_ARGS    = --no-implicit-memories
+export SYNTH_SCRIPT        = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL  = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS          = -noabc
+export ADDER_MAP_FILE      =
+export CORNER              = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CLOCK_GATE_MIN_FLOPS = 4
+# The partition is a Liberty cell here, so slang takes it as a black box.
+# Its RTL is still parsed, and the register file must be known for that.
+export ADDITIONAL_LEFS     = $(SRAM_LEF) $(PARTITION).lef
+export ADDITIONAL_LIBS     = $(SRAM_LIB) $(PARTITION)_slow.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Timing corners: the SRAM has a typical view only, the partition one view
+# a corner
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION)_fast.lib
+
+# Floorplan: outline, macros and pins come from floorplan.py
+-include $(LEVEL_BUILD)/floorplan/outline.mk
+export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/floorplan/macros.tcl
+export IO_CONSTRAINTS      = $(LEVEL_BUILD)/floorplan/pins.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_bohol_hbf.tcl
+# Setup repair before placement sees no wires, so it waits for placement
+export SETUP_SLACK_MARGIN  = -1000
+export MAX_ROUTING_LAYER   = M7
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+# Chains are stitched by location after the first placement, so that the
+# timing-driven placement sees them. Each clock port has its own chains.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS     = core_clk {20 21} reg_clk 22
+export SCAN_CHAIN_FILE = $(LEVEL_BUILD)/scan/chains.json
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply_connect.tcl
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Clock tree and after
+export HOLD_SLACK_MARGIN = 10
+
+# Finishing
+export GDS_ALLOW_EMPTY = fake.*

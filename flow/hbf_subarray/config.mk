@@ -1,0 +1,69 @@
+# hbf_subarray partition
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = hbf_subarray
+export DESIGN_NICKNAME  = hbf_subarray
+
+LEVEL_CONFIG_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_ROOT ?= $(abspath $(LEVEL_CONFIG_DIR)/../..)
+FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow/scripts
+LEVEL_BUILD  ?= $(PROJECT_ROOT)/build/hbf_subarray
+
+MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Synthesis
+DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/hbf_subarray.json)
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SDC_FILE           ?= $(PROJECT_ROOT)/constraints/hbf_subarray.sdc
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_SLANG_ARGS    = --no-implicit-memories
+export SYNTH_SCRIPT        = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL  = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS          = -noabc
+export ADDER_MAP_FILE      =
+export CORNER              = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CLOCK_GATE_MIN_FLOPS = 4
+# The sine table becomes two 512 x 15 ROMs, mapped to logic
+export SYNTH_MEMORY_MAX_BITS = 8192
+export ADDITIONAL_LEFS     = $(MACRO_LEF)
+export ADDITIONAL_LIBS     = $(MACRO_LIB)
+
+# Timing corners, both with the macro's only (typical) view
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+
+# Floorplan: outline, macros and pins come from floorplan.py
+-include $(LEVEL_BUILD)/floorplan/outline.mk
+export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/floorplan/macros.tcl
+export IO_CONSTRAINTS      = $(LEVEL_BUILD)/floorplan/pins.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_hbf_subarray.tcl
+# Setup repair before placement sees no wires, so it waits for placement
+export SETUP_SLACK_MARGIN  = -1000
+export MAX_ROUTING_LAYER   = M6
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+# Chains are stitched by location after the first placement, so that the
+# timing-driven placement sees them. Each clock port has its own chains.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS     = core_clk {0 1 2 3} dfe_clk 4
+export SCAN_CHAIN_FILE = $(LEVEL_BUILD)/scan/chains.json
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply_connect.tcl
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Clock tree and after
+export HOLD_SLACK_MARGIN = 10
+
+# Finishing
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,39 @@
+# Top power grid: rails on M1 and M2, straps on M5 to M9. The partitions'
+# M6 pins are joined from M7, and M8 and M9 carry power across the die.
+
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# Standard cells and the upper mesh
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.096} -pitch {10.8} -offset {2.0}
+add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {0.4} -pitch {21.6} -offset {4.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {0.4} -pitch {35.0} -offset {8.0}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+# pdngen's default V6 and V8 arrays break the deck's cut spacing
+add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.078}
+add_pdn_connect -grid {core} -layers {M7 M8}
+add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}
+
+# Partitions: M7 straps over each one land on its M6 pins and carry the
+# M8 mesh down to them
+define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {hbf_subarray}
+add_pdn_stripe -grid {partitions} -layer {M7} -width {0.544} -spacing {0.096} -pitch {10.8} -offset {2.0}
+add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078}
+add_pdn_connect -grid {partitions} -layers {M7 M8}
+
+# Weight SRAMs: their M4 rails join M5 straps over the macro
+define_pdn_grid -name {srams} -voltage_domains {CORE} -macro \
+  -cells {fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid {srams} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {1.0}
+add_pdn_connect -grid {srams} -layers {M4 M5}
+add_pdn_connect -grid {srams} -layers {M5 M6}
