@@ -46,10 +46,20 @@ modes = ["func"]
 output_ns = [0.0, 1.05]
 load_ff = 5.0
 
-# Resets are bounded by set_max_delay, and scan ports are timed in shift mode.
+# Resets are bounded by set_max_delay.
 [[timing.port]]
-name = ["core_rst_n", "dfe_rst_n", "scan_*"]
+name = ["core_rst_n", "dfe_rst_n"]
 modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan ports keep the north edge's budget outside shift mode too, so that the
+# chains' ends are constrained endpoints in every mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
