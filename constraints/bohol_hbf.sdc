@@ -160,6 +160,19 @@ if {$shifting} {
   set_false_path -hold -from [get_ports scan_in*]
 }
 
+# In the flow's own mode scan_en is free, so it takes half the cycle from
+# every clock that it enables, and its paths are repaired like the others.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_edge -max 500 [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+  set_input_delay {*}$reg_edge -max 500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$reg_edge -min 0 -add_delay [get_ports scan_en]
+  foreach n {0 1 2 3} {
+    set_input_delay {*}$dfe_edge($n) -max 500 -add_delay [get_ports scan_en]
+    set_input_delay {*}$dfe_edge($n) -min 0 -add_delay [get_ports scan_en]
+  }
+}
+
 # Register port crossing
 # The request crosses into core_clk and the acknowledge back into reg_clk
 # through two-flop synchronizers. Address, write flag and write data, and the

@@ -119,6 +119,15 @@ set_input_delay {*}$dfe_edge -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$dfe_edge -max $north_budget [get_ports {scan_out[4]}]
 set_output_delay {*}$dfe_edge -min 0 [get_ports {scan_out[4]}]
 
+# In the flow's own mode scan_en is free, so it takes the north budget from
+# both clocks, and its paths to the scan flops and clock gates are repaired.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_edge -max $north_budget [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+  set_input_delay {*}$dfe_edge -max $north_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$dfe_edge -min 0 -add_delay [get_ports scan_en]
+}
+
 if {$sdc_mode ne "shift"} {
   # Scan outputs are observed only while shifting. In functional mode they
   # follow the last flop of each chain and nothing reads them. Before the

@@ -119,8 +119,31 @@ There are 23 chains on ``scan_in[22:0]`` and ``scan_out[22:0]``: four on
 ``core_clk`` and one on ``reg_clk`` in the top. Chains never cross clock
 domains. In shift mode ``scan_en`` is high and every clock runs at 200 MHz.
 ``scan_en`` is also the clock gates' test enable, so every gated register
-shifts. The assignment of chains to port bits and their lengths are set when
-the flow stitches the chains, in a later milestone.
+shifts. Each stage is an ``SDFHx*`` flop, which has only an inverting output,
+so a chain inverts the data once per stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port bits
+     - clock
+     - chains
+   * - ``5N`` to ``5N+3``
+     - ``core_clk``
+     - partition N, about 887 flops each (run hs-p4)
+   * - ``5N+4``
+     - ``dfe_clkN``
+     - partition N, 59 flops
+   * - 20, 21
+     - ``core_clk``
+     - the top's own flops
+   * - 22
+     - ``reg_clk``
+     - the top's register port flops
+
+The flow writes each level's chain order and inversion count to
+``build/LEVEL/scan/chains.json``, which ``scripts/scan_shift.py`` uses to
+shift a pattern through every chain of the final netlist.
 
 Power
 -----

@@ -13,8 +13,27 @@ module hbf_rotator (
   output logic               out_first
 );
 
-  // Products, in-phase pair then quadrature pair
+  // Operands
+  // The sine or cosine is chosen a cycle ahead of the multiply, so that the
+  // select does not sit in front of the 18 x 16 multipliers.
   logic               quadrature_cycle;
+  logic               operand_valid;
+  logic               operand_quadrature;
+  logic               operand_first;
+  logic signed [17:0] operand_i;
+  logic signed [17:0] operand_q;
+  logic signed [15:0] factor_i;
+  logic signed [15:0] factor_q;
+
+  always_ff @(posedge clk) begin
+    operand_i <= in_i;
+    operand_q <= in_q;
+    factor_i <= quadrature_cycle ? sin_value : cos_value;
+    factor_q <= quadrature_cycle ? cos_value : sin_value;
+    operand_first <= in_first;
+  end
+
+  // Products, in-phase pair then quadrature pair
   logic               product_valid;
   logic               product_quadrature;
   logic               product_first;
@@ -22,9 +41,9 @@ module hbf_rotator (
   logic signed [33:0] product_q;
 
   always_ff @(posedge clk) begin
-    product_i <= in_i * (quadrature_cycle ? sin_value : cos_value);
-    product_q <= in_q * (quadrature_cycle ? cos_value : sin_value);
-    product_first <= in_first;
+    product_i <= operand_i * factor_i;
+    product_q <= operand_q * factor_q;
+    product_first <= operand_first;
   end
 
   // Sum and rounding
@@ -60,6 +79,8 @@ module hbf_rotator (
   always_ff @(posedge clk) begin
     if (rst) begin
       quadrature_cycle <= 1'b0;
+      operand_valid <= 1'b0;
+      operand_quadrature <= 1'b0;
       product_valid <= 1'b0;
       product_quadrature <= 1'b0;
       sum_valid <= 1'b0;
@@ -67,8 +88,10 @@ module hbf_rotator (
       out_valid <= 1'b0;
     end else begin
       quadrature_cycle <= in_valid;
-      product_valid <= in_valid | quadrature_cycle;
-      product_quadrature <= quadrature_cycle;
+      operand_valid <= in_valid | quadrature_cycle;
+      operand_quadrature <= quadrature_cycle;
+      product_valid <= operand_valid;
+      product_quadrature <= operand_quadrature;
       sum_valid <= product_valid;
       sum_quadrature <= product_quadrature;
       out_valid <= sum_valid & sum_quadrature;
