@@ -43,7 +43,7 @@ FORCE:
 .SECONDARY:
 
 # Settings of some stages: the lines of config.mk under their headings
-STAGE_HEADINGS := Synthesis|Timing corners|Floorplan|Placement|Clock tree|Finishing
+STAGE_HEADINGS := Synthesis|Timing corners|Floorplan|Placement|Clock tree|Routing|Finishing|Views
 config_section = awk 'BEGIN { keep = 1 } /^\# ($(STAGE_HEADINGS))/ { keep = /^\# ($(2))/ } keep' flow/$(1)/config.mk
 
 # $(1) level, $(2) stage, $(3) input files, $(4) config.mk headings
@@ -121,6 +121,8 @@ check-placed-hbf_subarray: $(BUILD)/hbf_subarray/stamps/global_place.done
   synth-bohol_hbf place-bohol_hbf ci-flow
 help:
 	@echo "targets: synth-hbf_subarray place-hbf_subarray abstract-hbf_subarray"
+	@echo "         cts-hbf_subarray grt-hbf_subarray route-hbf_subarray final-hbf_subarray"
+	@echo "         views-hbf_subarray check-routed-hbf_subarray signoff-hbf_subarray"
 	@echo "         synth-bohol_hbf place-bohol_hbf ci-flow"
 	@echo "variables: NUM_CORES=$(NUM_CORES)"
 
@@ -137,5 +139,84 @@ early-hbf_subarray: $(BUILD)/hbf_subarray/stamps/global_place.done
 
 ci-flow: check-placed-hbf_subarray early-hbf_subarray
 
-# Clock tree, routing, views and sign-off follow the same pattern and come
-# in later milestones: cts-LEVEL, route-LEVEL, final-LEVEL, signoff.
+# Partition from the clock tree to GDS
+
+cts_inputs = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl constraints/hbf_subarray.sdc \
+  flow/skew_schedule.csv
+$(eval $(call stage_hash,hbf_subarray,cts,$(cts_inputs),Clock tree))
+$(eval $(call stage_hash,hbf_subarray,route,flow/scripts/route_prepare.tcl flow/scripts/vt_recover.tcl,Routing))
+$(eval $(call stage_hash,hbf_subarray,final,/dev/null,Finishing))
+$(eval $(call stage_hash,hbf_subarray,views,flow/scripts/write_views.tcl,Views))
+
+# Clock tree, with setup and hold repair in its POST_CTS_TCL
+$(BUILD)/hbf_subarray/stamps/cts.done: $(BUILD)/hbf_subarray/stamps/place.done \
+    $(BUILD)/hbf_subarray/stamps/cts.hash
+	$(call orfs,hbf_subarray,$(NUM_CORES)) do-4_1_cts do-4_cts
+	touch $@
+
+# Global route, kept apart so that a run can be judged before detailed routing
+$(BUILD)/hbf_subarray/stamps/grt.done: $(BUILD)/hbf_subarray/stamps/cts.done \
+    $(BUILD)/hbf_subarray/stamps/route.hash
+	$(call orfs,hbf_subarray,$(NUM_CORES)) do-5_1_grt
+	touch $@
+
+# Detailed route and filler cells
+$(BUILD)/hbf_subarray/stamps/route.done: $(BUILD)/hbf_subarray/stamps/grt.done
+	$(call orfs,hbf_subarray,$(NUM_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Extraction, final report and GDS
+$(BUILD)/hbf_subarray/stamps/final.done: $(BUILD)/hbf_subarray/stamps/route.done \
+    $(BUILD)/hbf_subarray/stamps/final.hash
+	$(call orfs,hbf_subarray,$(NUM_CORES)) do-finish do-gds
+	touch $@
+
+# Views of the routed partition for the top, one corner per session
+ROUTED_VIEWS := $(addprefix $(call results,hbf_subarray)/hbf_subarray,.lef _slow.lib _typ.lib _fast.lib)
+$(BUILD)/hbf_subarray/stamps/views.done: $(BUILD)/hbf_subarray/stamps/final.done \
+    $(BUILD)/hbf_subarray/stamps/views.hash
+	for corner in slow typ fast; do \
+	  $(call orfs,hbf_subarray,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=write_views_$$corner CORNERS=$$corner VIEW_SOURCE=6_final \
+	    VIEW_SPEF=$(call results,hbf_subarray)/6_final.spef || exit 1; \
+	done
+	touch $@
+
+# Insertion delay, skew and the skew table at the slow corner: estimated
+# after the tree, extracted once routed
+clock_tree_report = $(call orfs,hbf_subarray,$(NUM_CORES)) run \
+  RUN_SCRIPT=$(ROOT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(1) \
+  CTR_LIBERTY='$$(SLOW_LIB_FILES)' CTR_ODB=$(call results,hbf_subarray)/$(2).odb \
+  CTR_SDC=$(ROOT)/constraints/hbf_subarray.sdc CTR_LEVEL=hbf_subarray \
+  CTR_SCHEDULE=$(ROOT)/flow/skew_schedule.csv CTR_TABLE=$(BUILD)/hbf_subarray/skew_table_$(1).csv $(3)
+
+$(BUILD)/hbf_subarray/clock_tree_cts.rpt: $(BUILD)/hbf_subarray/stamps/cts.done scripts/clock_tree_report.tcl
+	$(call clock_tree_report,cts,4_cts) > $@.new
+	mv $@.new $@
+
+$(BUILD)/hbf_subarray/clock_tree_final.rpt: $(BUILD)/hbf_subarray/stamps/final.done scripts/clock_tree_report.tcl
+	$(call clock_tree_report,final,6_final,CTR_SPEF=$(call results,hbf_subarray)/6_final.spef) > $@.new
+	mv $@.new $@
+
+# The project's own checks on the routed partition, and its picture
+$(BUILD)/hbf_subarray/cell_mix_final.rpt: $(BUILD)/hbf_subarray/stamps/final.done scripts/cell_mix.py
+	$(PYTHON) scripts/cell_mix.py $(call results,hbf_subarray)/6_final.odb --level hbf_subarray > $@.new
+	mv $@.new $@
+
+$(BUILD)/hbf_subarray/routed.png: $(BUILD)/hbf_subarray/stamps/final.done flow/scripts/layout_picture.py
+	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/layout_picture.py \
+	  $(call results,hbf_subarray)/6_final.odb $@ > $(BUILD)/hbf_subarray/routed_colours.txt
+
+.PHONY: cts-hbf_subarray grt-hbf_subarray route-hbf_subarray final-hbf_subarray views-hbf_subarray \
+  check-routed-hbf_subarray signoff-hbf_subarray
+cts-hbf_subarray: $(BUILD)/hbf_subarray/clock_tree_cts.rpt
+grt-hbf_subarray: $(BUILD)/hbf_subarray/stamps/grt.done
+route-hbf_subarray: $(BUILD)/hbf_subarray/stamps/route.done
+final-hbf_subarray: $(BUILD)/hbf_subarray/stamps/final.done
+views-hbf_subarray: $(BUILD)/hbf_subarray/stamps/views.done
+check-routed-hbf_subarray: $(BUILD)/hbf_subarray/clock_tree_final.rpt \
+    $(BUILD)/hbf_subarray/cell_mix_final.rpt $(BUILD)/hbf_subarray/routed.png
+
+# The whole sign-off of the partition takes several minutes
+signoff-hbf_subarray: $(BUILD)/hbf_subarray/stamps/views.done
+	signoff run signoff/hbf_subarray.toml

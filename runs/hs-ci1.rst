@@ -51,7 +51,12 @@ and failed on a copy of the level's config.mk with ``MAX_ROUTING_LAYER = M7``::
     FAIL routing: MAX_ROUTING_LAYER is M7, the level routes to M6
     check_floorplan: 1 failures
 
-Its first version also held globally placed cells to the macro halos and
+``signoff run signoff/hbf_subarray.toml --early`` on the same database
+passed lock, placement (taps), exceptions, constrained and sdc, for a
+verdict of SIGNOFF PARTIAL. Its modes hold ``scan_en`` by case analysis,
+so it does not see the flow mode's unconstrained SE pins.
+
+check_floorplan.py's first version also held globally placed cells to the macro halos and
 failed on 72 and 67 cells there. Global placement does not keep cells on
 rows, so cells are now held to the halos only once they are legalized; the
 rows themselves are checked at every stage. Scan chains are not stitched

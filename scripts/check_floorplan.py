@@ -9,8 +9,10 @@ import sys
 
 import odb
 
-UTILIZATION = 54.0
+UTILIZATION = 54.0               # partition, at floorplan
 UTILIZATION_TOLERANCE = 3.0
+TOP_ASPECT = 3.0                 # die width over height
+TOP_ASPECT_TOLERANCE = 0.3
 TOP_LAYER = {"hbf_subarray": "M6", "bohol_hbf": "M7"}
 TOP_SUPPLY_LAYER = {"hbf_subarray": "M6", "bohol_hbf": "M9"}
 
@@ -91,16 +93,21 @@ def check_layers(level, config, block):
                 fail("routing: supply pin %s on %s, not M6" % (bterm.getName(), sorted(layers)))
 
 
-def check_utilization(block):
+def check_utilization(level, block):
+    """A partition is sized by utilization; the top by the partition row and its aspect."""
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
+    die = block.getDieArea()
     used = sum(area(inst.getBBox()) for inst in block.getInsts())
     percent = 100.0 * used / area(core)
     print("utilization at floorplan %.1f%% of a %.2f x %.2f um core"
           % (percent, (core.xMax() - core.xMin()) / dbu, (core.yMax() - core.yMin()) / dbu))
-    if abs(percent - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if level == "hbf_subarray" and abs(percent - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail("utilization: %.1f%% at floorplan, target %.0f%% within %.0f"
              % (percent, UTILIZATION, UTILIZATION_TOLERANCE))
+    aspect = float(die.xMax() - die.xMin()) / (die.yMax() - die.yMin())
+    if level == "bohol_hbf" and abs(aspect - TOP_ASPECT) > TOP_ASPECT_TOLERANCE:
+        fail("outline: die aspect %.2f, target %.1f within %.1f" % (aspect, TOP_ASPECT, TOP_ASPECT_TOLERANCE))
 
 
 def check_keepouts(config, block):
@@ -285,7 +292,7 @@ def main():
     config = settings(config_path)
 
     _, floorplan = load(floorplan_odb)
-    check_utilization(floorplan)
+    check_utilization(level, floorplan)
 
     _, placed = load(placed_odb)
     check_layers(level, config, placed)

@@ -16,7 +16,10 @@ SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Synthesis
 DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/bohol_hbf.json)
-export VERILOG_FILES      ?= $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+# The partition enters as its Liberty cell, so its own RTL top is left out.
+# slang would otherwise give each instance the RTL's TAPS parameter, which
+# the cell does not have.
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/hbf_subarray.sv,$(DESIGN_FILES)))
 export SDC_FILE           ?= $(PROJECT_ROOT)/constraints/bohol_hbf.sdc
 export SYNTH_HDL_FRONTEND  = slang
 export SYNTH_SLANG_ARGS    = --no-implicit-memories
@@ -29,8 +32,8 @@ export CORNER              = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ASAP7_USE_VT        = LVT RVT SLVT
 export CLOCK_GATE_MIN_FLOPS = 4
-# The partition is a Liberty cell here, so slang takes it as a black box.
-# Its RTL is still parsed, and the register file must be known for that.
+# The partition is a Liberty cell here. The rest of its RTL is still
+# parsed, and the register file must be known for that.
 export ADDITIONAL_LEFS     = $(SRAM_LEF) $(PARTITION).lef
 export ADDITIONAL_LIBS     = $(SRAM_LIB) $(PARTITION)_slow.lib \
                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -54,7 +57,16 @@ export SETUP_SLACK_MARGIN  = -1000
 export MAX_ROUTING_LAYER   = M7
 
 # Placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The top's own cells fill about 1% of its core. At the stock target
+# density global placement spreads them thinly and needs thousands of
+# iterations, so they are kept at a working density near their pins.
+export PLACE_DENSITY = 0.55
+# With so few cells the density penalty starts near 1e-13, and each
+# routability round set it back there for another thousand iterations.
+# The top's routes are short and few, so it is placed for wirelength and
+# timing alone, from a penalty that lets it spread within a few hundred.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -init_density_penalty 1e-5
 # Chains are stitched by location after the first placement, so that the
 # timing-driven placement sees them. Each clock port has its own chains.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

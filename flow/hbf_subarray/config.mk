@@ -64,6 +64,23 @@ export IO_PLACER_V = M5
 
 # Clock tree and after
 export HOLD_SLACK_MARGIN = 10
+# Repair waits for POST_CTS_TCL, which reads the SDC again with the tree
+# built so that port budgets count from the mean register arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL   = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL  = $(FLOW_SCRIPTS)/cts_repair.tcl
+export LEVEL_SDC     = $(SDC_FILE)
+export SKEW_SCHEDULE = $(PROJECT_ROOT)/flow/skew_schedule.csv
+export CTS_BUF_LIST  = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/vt_recover.tcl
+export VT_RECOVER_PCT   = 27
+export VT_RECOVER_SLACK = 30
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
+
+# Views
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)

@@ -21,7 +21,7 @@ CHANNEL = 10.0                  # between partitions
 SOUTH_STRIP = 15.0              # top cells for the south ports
 SRAM_CHANNEL = 10.0             # cells on each weight SRAM's pin side
 CENTRE_GAP = 60.0               # between the weight SRAM banks
-BANK_HALO = 1.08                # MACRO_ROWS_HALO_Y
+BANK_HALO = 1.08                # MACRO_ROWS_HALO_Y, rows to a macro
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 
@@ -213,11 +213,12 @@ def top(db, block, out_dir, partition_odb):
         lines.append("place_macro -macro_name {%s} -location {%.3f %.3f} -orientation R0"
                      % (inst.getName(), x, row_y))
 
-    # Channels between partitions carry routing only
-    for x in lefts[1:]:
-        lines.append("set blockage [odb::dbBlockage_create [ord::get_db_block] %d %d %d %d]"
-                     % (int((x - CHANNEL) * dbu), int(row_y * dbu),
-                        int(x * dbu), int((row_y + part_height) * dbu)))
+    # Channels between partitions carry routing only: a halo of half a
+    # channel on each side makes tapcell cut every row there
+    for inst in subarrays:
+        lines.append("odb::dbBox_create [[ord::get_db_block] findInst {%s}] %d %d %d %d"
+                     % (inst.getName(), int(CHANNEL / 2 * dbu), int(BANK_HALO * dbu),
+                        int(CHANNEL / 2 * dbu), int(BANK_HALO * dbu)))
 
     # Buffer A (SRAMs 0 to 2) west of the centre, mirrored so that pins face
     # east; buffer B east of it, pins facing west. A cell channel is left on

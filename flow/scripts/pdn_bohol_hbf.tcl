@@ -1,6 +1,26 @@
 # Top power grid: rails on M1 and M2, straps on M5 to M9. The partitions'
 # M6 pins are joined from M7, and M8 and M9 carry power across the die.
 
+# The channels between partitions hold no rows, so M5 and M6 straps there
+# would join nothing and pdngen stops on them (PDN-0179). Those two layers
+# are kept out of the channels; signals still cross them on M3, M4 and M7.
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "hbf_subarray" } {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+for { set i 1 } { $i < [llength $partitions] } { incr i } {
+  set west [[lindex $partitions [expr { $i - 1 }] 1] getBBox]
+  set east [[lindex $partitions $i 1] getBBox]
+  foreach layer {M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$west xMax] [expr { [$west yMin] - 1080 }] [$east xMin] [expr { [$west yMax] + 1080 }]
+  }
+}
+
 add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

@@ -1,6 +1,7 @@
-# Abstract and timing model of the placed partition, one corner a session
+# Abstract and timing model of the partition, one corner a session
 # (ORFS 'make run' with CORNERS set to that corner alone)
 #   VIEW_SOURCE  stage whose database is written out, such as 3_place
+#   VIEW_SPEF    extracted parasitics of a routed VIEW_SOURCE (optional)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -20,8 +21,14 @@ close $sdc
 close $views_sdc
 read_sdc $::env(OBJECTS_DIR)/views.sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed partition has its tree, so its clocks are propagated
+if { [info exists ::env(VIEW_SPEF)] } {
+  read_spef $::env(VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]

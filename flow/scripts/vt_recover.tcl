@@ -1,0 +1,122 @@
+# SLVT cells with slack to spare go back to LVT (POST_GLOBAL_ROUTE_TCL)
+#
+# The project allows SLVT in at most 28% of the cells (scripts/cell_mix.py),
+# and repair reaches for it on every path it touches. The flavours of a cell
+# share one layout, so a swap moves no pin and changes no route.
+#   VT_RECOVER_PCT    SLVT share to reach, in percent of the cells
+#   VT_RECOVER_SLACK  setup slack in ps that a swapped cell must keep
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set target_pct $::env(VT_RECOVER_PCT)
+set keep_slack $::env(VT_RECOVER_SLACK)
+
+proc ::vt_worst_slack { inst } {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if { $pin == "" } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] } {
+      set worst [expr { min($worst, $slack) }]
+    }
+  }
+  return $worst
+}
+
+proc ::vt_swap { inst suffix } {
+  set name [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$suffix" other
+  set master [[ord::get_db] findMaster $other]
+  if { $master == "NULL" } {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Logic cells and the SLVT ones among them
+set cells 0
+set slvt {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] != "CORE" } {
+    continue
+  }
+  incr cells
+  if { [string match *_ASAP7_75t_SL [$master getName]] } {
+    lappend slvt $inst
+  }
+}
+set allowed [expr { int($cells * $target_pct / 100.0) }]
+set start_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::info FLW 940 [format "vt_recover: %d SLVT of %d cells (%.1f%%), %d allowed, WNS %.1f ps" \
+  [llength $slvt] $cells [expr { 100.0 * [llength $slvt] / $cells }] $allowed $start_wns]
+
+# Rounds from the most slack down. Each round swaps the cells above its
+# threshold, then takes back every swapped cell whose slack fell below
+# VT_RECOVER_SLACK, until no more fall.
+foreach threshold {300 200 150 100 70} {
+  set excess [expr { [llength $slvt] - $allowed }]
+  if { $excess <= 0 } {
+    break
+  }
+  set ranked {}
+  foreach inst $slvt {
+    set slack [vt_worst_slack $inst]
+    if { $slack > $threshold } {
+      lappend ranked [list $inst $slack]
+    }
+  }
+  set swapped {}
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    if { [llength $swapped] >= $excess } {
+      break
+    }
+    set inst [lindex $entry 0]
+    if { [vt_swap $inst L] } {
+      lappend swapped $inst
+    }
+  }
+
+  set restored 0
+  for { set pass 0 } { $pass < 5 } { incr pass } {
+    set back {}
+    foreach inst $swapped {
+      if { [vt_worst_slack $inst] < $keep_slack } {
+        lappend back $inst
+      }
+    }
+    if { [llength $back] == 0 } {
+      break
+    }
+    foreach inst $back {
+      vt_swap $inst SL
+      set index [lsearch -exact $swapped $inst]
+      set swapped [lreplace $swapped $index $index]
+    }
+    incr restored [llength $back]
+  }
+
+  set remaining {}
+  foreach inst $slvt {
+    if { [string match *_ASAP7_75t_SL [[$inst getMaster] getName]] } {
+      lappend remaining $inst
+    }
+  }
+  set slvt $remaining
+  utl::info FLW 941 [format "vt_recover: above %d ps, %d to LVT, %d of them back; SLVT %.1f%%, WNS %.1f ps" \
+    $threshold [expr { [llength $swapped] + $restored }] $restored \
+    [expr { 100.0 * [llength $slvt] / $cells }] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# A swap that costs the worst path anything is a fault of this script
+set end_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if { $end_wns < $start_wns - 1.0 } {
+  utl::error FLW 942 [format "vt_recover: WNS went from %.1f to %.1f ps" $start_wns $end_wns]
+}
