@@ -94,10 +94,10 @@ $(BUILD)/%/placed_timing.rpt: $(BUILD)/%/stamps/place.done flow/scripts/report_p
 
 # Partition views for the top, one corner per session so that each view
 # keeps its own corner's clock-to-output
-PARTITION_VIEWS := $(addprefix $(call results,hbf_subarray)/hbf_subarray,.lef _slow.lib _fast.lib)
+PARTITION_VIEWS := $(addprefix $(call results,hbf_subarray)/hbf_subarray,.lef _slow.lib _typ.lib _fast.lib)
 $(BUILD)/hbf_subarray/stamps/abstract.done: $(BUILD)/hbf_subarray/stamps/place.done \
     $(BUILD)/hbf_subarray/stamps/abstract.hash
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(call orfs,hbf_subarray,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=write_views_$$corner CORNERS=$$corner VIEW_SOURCE=3_place || exit 1; \
 	done
@@ -123,7 +123,7 @@ help:
 	@echo "targets: synth-hbf_subarray place-hbf_subarray abstract-hbf_subarray"
 	@echo "         cts-hbf_subarray grt-hbf_subarray route-hbf_subarray final-hbf_subarray"
 	@echo "         views-hbf_subarray check-routed-hbf_subarray signoff-hbf_subarray"
-	@echo "         synth-bohol_hbf place-bohol_hbf ci-flow"
+	@echo "         synth-bohol_hbf place-bohol_hbf ci-flow ci"
 	@echo "variables: NUM_CORES=$(NUM_CORES)"
 
 synth-hbf_subarray: $(BUILD)/hbf_subarray/stamps/synth.done
@@ -220,3 +220,21 @@ check-routed-hbf_subarray: $(BUILD)/hbf_subarray/clock_tree_final.rpt \
 # The whole sign-off of the partition takes several minutes
 signoff-hbf_subarray: $(BUILD)/hbf_subarray/stamps/views.done
 	signoff run signoff/hbf_subarray.toml
+
+# Continuous integration: the README's test command. The bench and mutants
+# run at both levels, the partition goes through global placement with its
+# checks and early sign-off, and the top is synthesized on the partition's
+# placement views for its own early sign-off.
+.PHONY: ci ci-model ci-signoff early-bohol_hbf
+ci: ci-model ci-signoff ci-flow early-bohol_hbf
+
+ci-model:
+	$(PYTHON) -m pytest -q tests
+
+ci-signoff:
+	signoff run signoff/hbf_subarray.toml --only lock,design,bench,mutants --out build/signoff/ci_hbf_subarray
+	signoff run signoff/bohol_hbf.toml --only lock,design,bench,mutants --out build/signoff/ci_bohol_hbf
+
+early-bohol_hbf: $(BUILD)/bohol_hbf/stamps/synth.done
+	signoff run signoff/bohol_hbf.toml --early $(call results,bohol_hbf)/1_2_yosys.v \
+	  --out build/signoff/early_bohol_hbf

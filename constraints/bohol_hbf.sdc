@@ -118,47 +118,38 @@ set_output_delay {*}$reg_edge -min 0 [get_ports -filter "direction == output" cs
 # Scan chains
 # Partition n has chains 5n to 5n+3 on core_clk and chain 5n+4 on its
 # dfe_clk. Chains 20 and 21 are the top's on core_clk, and chain 22 is on
-# reg_clk.
+# reg_clk. The ports keep a budget in every mode, 1500 ps while shifting and
+# half the core cycle otherwise, so that the ends of every chain are
+# constrained endpoints and no exception is needed outside shift mode.
 if {$shifting} {
-  foreach n $partitions {
-    for {set chain [expr {5 * $n}]} {$chain < 5 * $n + 4} {incr chain} {
-      set_input_delay {*}$core_edge -max 1500 [get_ports "scan_in\[$chain\]"]
-      set_input_delay {*}$core_edge -min 0 [get_ports "scan_in\[$chain\]"]
-      set_output_delay {*}$core_edge -max 1500 [get_ports "scan_out\[$chain\]"]
-      set_output_delay {*}$core_edge -min 0 [get_ports "scan_out\[$chain\]"]
-    }
-    set chain [expr {5 * $n + 4}]
-    set_input_delay {*}$dfe_edge($n) -max 1500 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$dfe_edge($n) -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$dfe_edge($n) -max 1500 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$dfe_edge($n) -min 0 [get_ports "scan_out\[$chain\]"]
-  }
-  foreach chain {20 21} {
-    set_input_delay {*}$core_edge -max 1500 [get_ports "scan_in\[$chain\]"]
+  set scan_budget 1500
+} else {
+  set scan_budget 500
+}
+
+foreach n $partitions {
+  for {set chain [expr {5 * $n}]} {$chain < 5 * $n + 4} {incr chain} {
+    set_input_delay {*}$core_edge -max $scan_budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$core_edge -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$core_edge -max 1500 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core_edge -max $scan_budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$core_edge -min 0 [get_ports "scan_out\[$chain\]"]
   }
-  set_input_delay {*}$reg_edge -max 1500 [get_ports {scan_in[22]}]
-  set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[22]}]
-  set_output_delay {*}$reg_edge -max 1500 [get_ports {scan_out[22]}]
-  set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[22]}]
-} else {
-  # Scan outputs are observed only while shifting. In functional mode they
-  # follow the last flop of each chain and nothing reads them. Before the
-  # flow stitches the chains, the scan inputs drive nothing and the outputs
-  # are tied low, so there is no path to cut yet.
-  if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
-    set_false_path -to [get_ports scan_out*]
-  }
-
-  # The tester holds the scan inputs outside shift mode, so here they are
-  # asynchronous inputs and get the same bound as the resets. Only the paths
-  # into the partitions need it, since their timing models keep the scan arcs
-  # whatever scan_en is. The top's own chains are blocked by case analysis.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
-  set_false_path -hold -from [get_ports scan_in*]
+  set chain [expr {5 * $n + 4}]
+  set_input_delay {*}$dfe_edge($n) -max $scan_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$dfe_edge($n) -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$dfe_edge($n) -max $scan_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$dfe_edge($n) -min 0 [get_ports "scan_out\[$chain\]"]
 }
+foreach chain {20 21} {
+  set_input_delay {*}$core_edge -max $scan_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$core_edge -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$core_edge -max $scan_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core_edge -min 0 [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$reg_edge -max $scan_budget [get_ports {scan_in[22]}]
+set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[22]}]
+set_output_delay {*}$reg_edge -max $scan_budget [get_ports {scan_out[22]}]
+set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[22]}]
 
 # In the flow's own mode scan_en is free, so it takes half the cycle from
 # every clock that it enables, and its paths are repaired like the others.

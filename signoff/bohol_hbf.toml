@@ -23,10 +23,20 @@ vars = { HBF_SDC_MODE = "shift" }
 name = ["core_clk", "dfe_clk*", "reg_clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
-# Resets are bounded by set_max_delay, and scan ports are timed in shift mode.
+# Resets are bounded by set_max_delay.
 [[timing.port]]
-name = ["core_rst_n", "dfe_rst_n*", "reg_rst_n", "scan_*"]
+name = ["core_rst_n", "dfe_rst_n*", "reg_rst_n"]
 modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan ports keep half the core cycle outside shift mode, so that the ends of
+# every chain are constrained endpoints in every mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -85,12 +95,6 @@ scheme = "other"
 from = ["core_rst_n", "dfe_rst_n*"]
 to = ["u_subarray*"]
 reason = "each partition synchronizes these resets into both of its clocks, and its own sign-off checks those synchronizers"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-to = ["u_subarray*"]
-reason = "outside shift mode the tester holds the scan inputs, and inside a partition scan_en blocks them"
 
 # Scan
 [[inserted]]
