@@ -459,9 +459,26 @@ Size
    \          total                                                                 10,000
    =========  ====================================================================  ======
 
-The whole block comes to about 106,000 placed instances with 14 SRAMs. The
-interpolator moves the size most, and ``TAPS`` is the parameter we will set
-from the synthesized count.
+The plan put the whole block at about 106,000 placed instances with 14 SRAMs.
+The interpolator moves the size most, and ``TAPS`` was set from the
+synthesized count. The results so far are larger than the plan in the
+partition and smaller in the top:
+
+.. table:: Synthesized and placed sizes
+
+   =========  ===============================  ======================  ===============
+   level      run                              cells                   cell area (um2)
+   =========  ===============================  ======================  ===============
+   partition  flow synthesis, ``TAPS`` = 4     34,333                  4,907
+   partition  placed (run hs-p4)               35,977                  4,718
+   top        placed, own cells (run top-p2)   4,258                   596
+   =========  ===============================  ======================  ===============
+
+Four partitions and the top's own cells come to about 148,000 placed
+instances. The partition outline, derived from its synthesized area at 54%
+with every flop counted at its scan size, is 122.04 x 82.08 um, and the die
+537.84 x 178.20 um (3.02:1). The synthesized area includes the two register
+files (about 560 um2), and the placed area counts standard cells only.
 
 Sign-off
 --------
