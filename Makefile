@@ -232,8 +232,8 @@ ci-model:
 	$(PYTHON) -m pytest -q tests
 
 ci-signoff:
-	signoff run signoff/hbf_subarray.toml --only lock,design,bench,mutants --out build/signoff/ci_hbf_subarray
-	signoff run signoff/bohol_hbf.toml --only lock,design,bench,mutants --out build/signoff/ci_bohol_hbf
+	signoff run signoff/hbf_subarray.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hbf_subarray
+	signoff run signoff/bohol_hbf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bohol_hbf
 
 early-bohol_hbf: $(BUILD)/bohol_hbf/stamps/synth.done
 	signoff run signoff/bohol_hbf.toml --early $(call results,bohol_hbf)/1_2_yosys.v \
