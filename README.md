@@ -33,7 +33,7 @@ name the run that made them; runs/ holds each run's record.
 | RE pair to modulator port | at most 10 cycles | exactly 8 on every pair | bench `+test=workload`, d3c7353 |
 | bench runs | 12 runs under 40 s | 12 pass, 6.5 s | `signoff --only bench`, d3c7353 |
 | mutants | 26 of 30, 14 of 20 in control | partition 28/30, 19/20; top 29/30, 19/20 | CI run of d3c7353 (runs/mutants.rst) |
-| coverage | 90% of lines and branches | both levels pass | `signoff --only coverage`, d3c7353 |
+| coverage | 90% of lines and branches | both levels pass | `signoff --only coverage`, cdf9056 |
 | early sign-off (sdc, constrained, exceptions) | pass | both levels pass | placed partition and synthesized top, d3c7353 |
 | placed setup, `core_clk`, partition | WNS no worse than -50 ps | -49.8 ps | hs-p4 (RTL of d5f5434) |
 | placed setup, `core_clk`, top | WNS no worse than -50 ps | +98.5 ps (estimate: partition by its placement model) | top-p2 |
