@@ -123,7 +123,8 @@ help:
 	@echo "targets: synth-hbf_subarray place-hbf_subarray abstract-hbf_subarray"
 	@echo "         cts-hbf_subarray grt-hbf_subarray route-hbf_subarray final-hbf_subarray"
 	@echo "         views-hbf_subarray check-routed-hbf_subarray signoff-hbf_subarray"
-	@echo "         synth-bohol_hbf place-bohol_hbf ci-flow ci"
+	@echo "         synth-bohol_hbf place-bohol_hbf cts-bohol_hbf grt-bohol_hbf route-bohol_hbf"
+	@echo "         final-bohol_hbf ci-flow ci"
 	@echo "variables: NUM_CORES=$(NUM_CORES)"
 
 synth-hbf_subarray: $(BUILD)/hbf_subarray/stamps/synth.done
@@ -220,6 +221,46 @@ check-routed-hbf_subarray: $(BUILD)/hbf_subarray/clock_tree_final.rpt \
 # The whole sign-off of the partition takes several minutes
 signoff-hbf_subarray: $(BUILD)/hbf_subarray/stamps/views.done
 	signoff run signoff/hbf_subarray.toml
+
+# Top from the clock tree to GDS, on the routed partition's views
+
+top_cts_inputs = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair_bohol_hbf.tcl \
+  constraints/bohol_hbf.sdc flow/skew_schedule.csv
+$(eval $(call stage_hash,bohol_hbf,cts,$(top_cts_inputs),Clock tree))
+$(eval $(call stage_hash,bohol_hbf,route,flow/scripts/route_prepare.tcl,Routing))
+$(eval $(call stage_hash,bohol_hbf,final,flow/scripts/final_prepare.tcl,Finishing))
+
+# Clock tree of the top's registers, then the partitions' spine, the weight
+# SRAMs, the DFE clock buffers and the repair in its POST_CTS_TCL
+$(BUILD)/bohol_hbf/stamps/cts.done: $(BUILD)/bohol_hbf/stamps/place.done \
+    $(BUILD)/bohol_hbf/stamps/cts.hash $(BUILD)/hbf_subarray/stamps/views.done
+	$(call orfs,bohol_hbf,$(NUM_CORES)) do-4_1_cts do-4_cts
+	touch $@
+
+$(BUILD)/bohol_hbf/stamps/grt.done: $(BUILD)/bohol_hbf/stamps/cts.done \
+    $(BUILD)/bohol_hbf/stamps/route.hash
+	$(call orfs,bohol_hbf,$(NUM_CORES)) do-5_1_grt
+	touch $@
+
+$(BUILD)/bohol_hbf/stamps/route.done: $(BUILD)/bohol_hbf/stamps/grt.done
+	$(call orfs,bohol_hbf,$(NUM_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The GDS merge takes the partition's own layout
+$(BUILD)/bohol_hbf/stamps/final.done: $(BUILD)/bohol_hbf/stamps/route.done \
+    $(BUILD)/bohol_hbf/stamps/final.hash $(BUILD)/hbf_subarray/stamps/final.done
+	$(call orfs,bohol_hbf,$(NUM_CORES)) do-finish do-gds
+	touch $@
+
+$(BUILD)/bohol_hbf/routed.png: $(BUILD)/bohol_hbf/stamps/final.done flow/scripts/layout_picture.py
+	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/layout_picture.py \
+	  $(call results,bohol_hbf)/6_final.odb $@ > $(BUILD)/bohol_hbf/routed_colours.txt
+
+.PHONY: cts-bohol_hbf grt-bohol_hbf route-bohol_hbf final-bohol_hbf
+cts-bohol_hbf: $(BUILD)/bohol_hbf/stamps/cts.done
+grt-bohol_hbf: $(BUILD)/bohol_hbf/stamps/grt.done
+route-bohol_hbf: $(BUILD)/bohol_hbf/stamps/route.done
+final-bohol_hbf: $(BUILD)/bohol_hbf/routed.png
 
 # Continuous integration: the README's test command. The bench and mutants
 # run at both levels, the partition goes through global placement with its

@@ -162,6 +162,27 @@ if {$sdc_mode eq "flow"} {
     set_input_delay {*}$dfe_edge($n) -max 500 -add_delay [get_ports scan_en]
     set_input_delay {*}$dfe_edge($n) -min 0 -add_delay [get_ports scan_en]
   }
+
+  # Each of these delays is meant for its own clock's registers. Between two
+  # of these clocks the edges have no fixed phase, and without this the timer
+  # pairs edges 25 ps apart, so that scan_en from dfe_clk0 missed reg_clk
+  # registers by 1.5 ns and placement repair chased it.
+  set scan_clocks [list core_clk reg_clk dfe_clk0 dfe_clk1 dfe_clk2 dfe_clk3]
+  foreach launch $scan_clocks {
+    foreach capture $scan_clocks {
+      if {$launch ne $capture} {
+        set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+      }
+    }
+  }
+
+  # Setup from scan_en is checked over five cycles of its clock, as in shift
+  # mode, and hold at the launch edge. In one core cycle the enable cannot
+  # reach the partitions' pins, which the spine clocks about 250 ps ahead of
+  # the top's registers that its budget counts from, and repair at global
+  # route stalled on them.
+  set_multicycle_path 5 -setup -from [get_ports scan_en]
+  set_multicycle_path 4 -hold -from [get_ports scan_en]
 }
 
 # Register port crossing

@@ -1,8 +1,7 @@
 hs-c1: clock tree with the register files on a leaf net
 =======================================================
 
-The first tree on the scan-stitched placement (``3_place.odb`` of
-18:14). ``cts_prepare.tcl`` takes the four register file clock pins off
+The first tree, on the hs-p4 placement. ``cts_prepare.tcl`` takes the four register file clock pins off
 ``core_clk`` and sets the clock wire estimate to M5. The stock builder
 then makes its trees with BUFx8 and BUFx12f, and ``cts_repair.tcl`` hangs
 each register file on the nearest leaf net, reads the SDC again with

@@ -10,3 +10,10 @@ hs-p3,hbf_subarray,detailed placement,-49.3,-349.4,,0.099,,4712,36033,32.2,repai
 hs-p4,hbf_subarray,detailed placement,-49.8,-273.7,,0.099,,4718,35977,31.7,as hs-p3 with chains stitched; views for the top
 top-p1,bohol_hbf,detailed placement,,,,,,,,,stopped at DPL-0033: 1824 endcaps and taps under the channel blockages
 top-p2,bohol_hbf,detailed placement,98.5,0.0,,0.100,,596,4258,16.5,partitions by their placement models; channels without rows
+hs-c1,hbf_subarray,clock tree,-45.5,-228.9,10.0,,,,,,register files on a leaf net; skew 95.4 ps (report); schedule rows for the partition removed
+hs-c2,hbf_subarray,clock tree,-45.5,-228.1,10.0,,,5057,39568,31.2,own BUFx8 per register file one level up; skew 85.0 ps
+hs-c3,hbf_subarray,clock tree,-45.5,-223.8,8.0,,,5039,39318,31.3,own BUFx12f two levels up; skew 65.1 ps; insertion 316.7 ps (report)
+top-p3a,bohol_hbf,detailed placement,-1329.9,-614108.4,,,,606,4303,21.4,partition by its hs-r1 clock tree views; scan_en timed across unrelated clocks (-1.5 ns at reg_clk)
+top-p3,bohol_hbf,detailed placement,-193.5,-11204.2,,0.099,,570,4163,18.3,hs-r1 clock tree views; die 542.16 x 178.20 um; scan_en false paths between clocks in the flow's mode
+top-c1,bohol_hbf,clock tree,-362.3,-62137.8,9.7,0,,652,4931,16.1,own spine: partition pins 173-183 ps; top registers 473 ps; every setup miss from scan ports; global route repair stalled at -406.6 and stopped
+top-c2,bohol_hbf,GDS,-104.3,-339.0,0.6,0,0,675,5060,15.9,spine pins 173-183 ps; top registers 423 ps against partitions' 426; SRAMs -35 to -65 ps; scan_en setup over five cycles in the flow's mode; misses are u_subarray3 scan ports; global route -120.2 ps; 72 slew misses after route; hierarchy skew 88.5 ps at SS from the views

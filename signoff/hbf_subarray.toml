@@ -107,3 +107,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Register bus bits above the widest partition register (DELAY, 25 bits)
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "the partition's widest register has 25 bits, and the specification reads unlisted bits as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register bus carries the top's 32-bit write data, and no partition register has bits above 24"

@@ -9,8 +9,9 @@ PROJECT_ROOT ?= $(abspath $(LEVEL_CONFIG_DIR)/../..)
 FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow/scripts
 LEVEL_BUILD  ?= $(PROJECT_ROOT)/build/bohol_hbf
 
-# Partition views written by its placed database
+# Partition views, from its placed or routed database, and its layout
 PARTITION = $(PROJECT_ROOT)/build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray
+PARTITION_GDS = $(dir $(PARTITION))6_final.gds
 SRAM_LEF  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -80,6 +81,22 @@ export IO_PLACER_V = M5
 
 # Clock tree and after
 export HOLD_SLACK_MARGIN = 10
+# The builder makes the top's register tree alone. POST_CTS_TCL adds the
+# partitions' spine, delays the register tree to their mean register
+# arrival, hangs the weight SRAMs on it at their scheduled offset, and reads
+# the SDC again with the tree built before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL   = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL  = $(FLOW_SCRIPTS)/cts_repair_bohol_hbf.tcl
+export PARTITION_SLOW_LIB = $(PARTITION)_slow.lib
+export LEVEL_SDC     = $(SDC_FILE)
+export SKEW_SCHEDULE = $(PROJECT_ROOT)/flow/skew_schedule.csv
+export CTS_BUF_LIST  = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(PARTITION_GDS)
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

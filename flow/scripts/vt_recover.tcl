@@ -29,6 +29,17 @@ proc ::vt_worst_slack { inst } {
   return $worst
 }
 
+# Worst setup slack from a path search. OpenSTA's running worst slack is
+# not updated by swapMaster, and read -690 ps after the first round where
+# the paths and a fresh session read -17.8.
+proc ::vt_wns { } {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+
 proc ::vt_swap { inst suffix } {
   set name [[$inst getMaster] getName]
   regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$suffix" other
@@ -54,7 +65,7 @@ foreach inst [$block getInsts] {
   }
 }
 set allowed [expr { int($cells * $target_pct / 100.0) }]
-set start_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set start_wns [vt_wns]
 utl::info FLW 940 [format "vt_recover: %d SLVT of %d cells (%.1f%%), %d allowed, WNS %.1f ps" \
   [llength $slvt] $cells [expr { 100.0 * [llength $slvt] / $cells }] $allowed $start_wns]
 
@@ -112,11 +123,11 @@ foreach threshold {300 200 150 100 70} {
   set slvt $remaining
   utl::info FLW 941 [format "vt_recover: above %d ps, %d to LVT, %d of them back; SLVT %.1f%%, WNS %.1f ps" \
     $threshold [expr { [llength $swapped] + $restored }] $restored \
-    [expr { 100.0 * [llength $slvt] / $cells }] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    [expr { 100.0 * [llength $slvt] / $cells }] [vt_wns]]
 }
 
 # A swap that costs the worst path anything is a fault of this script
-set end_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set end_wns [vt_wns]
 if { $end_wns < $start_wns - 1.0 } {
   utl::error FLW 942 [format "vt_recover: WNS went from %.1f to %.1f ps" $start_wns $end_wns]
 }

@@ -1,0 +1,417 @@
+# Spine, weight SRAM and DFE clocks, constraints, offsets and repair after
+# the top's tree (POST_CTS_TCL, with SKIP_CTS_REPAIR_TIMING = 1)
+#
+# cts_prepare.tcl takes every macro clock pin off core_clk, so the builder
+# makes the tree of the top's own registers alone. Here the partitions get a
+# buffered spine from the port, the register tree is delayed to their mean
+# register arrival, and each weight SRAM gets a buffer fed from the
+# register tree net whose arrival comes nearest its scheduled offset.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+
+proc ::net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc ::buffer_input_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Leaf nets below root_net through buffers that reach a flop's clock pin.
+# Leaves of clock gates are left out, as in cts_repair.tcl, and so are the
+# SRAM buffers' own nets.
+proc ::tree_leaves { root_net } {
+  set leaves {}
+  set pending [list $root_net]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [string match BUF* [$master getName]] } {
+        foreach out [[$iterm getInst] getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+            lappend pending [$out getNet]
+          }
+        }
+      } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+        incr registers
+      }
+    }
+    if { $registers > 0 && $net != $root_net } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# A leaf net and the nets above it, up to the first one not driven by a buffer
+proc ::nets_above { net } {
+  set chain [list $net]
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [buffer_input_net [$driver getInst]]
+    if { $net == "NULL" } {
+      break
+    }
+    lappend chain $net
+  }
+  return $chain
+}
+
+# Clock arrival in ps at a pin at the slow corner, midway between early and
+# late, as the SDC's port budgets measure the registers
+proc ::slow_arrival { pin_name clock } {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $times $clock slow]]
+}
+
+# Constraints with the tree built
+# Port budgets now count from the mean register arrival. SDC_FILE is gone
+# by this stage, so the flow passes the level's SDC as LEVEL_SDC.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Partition spine
+# For each pair of partitions, a buffer beside the port drives a buffer
+# above the pair, which drives a buffer beside each partition's pin. Long
+# wires are buffered by repair_clock_nets.
+set root_net [$block findNet core_clk]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set margin [expr { 2 * $dbu }]
+
+proc ::clock_buffer { name x y input_net } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if { [$pin isInputSignal] } {
+      $pin connect $input_net
+    } elseif { [$pin isOutputSignal] } {
+      $pin connect $net
+    }
+  }
+  $buffer setLocation \
+    [expr { max([$core xMin] + $margin, min([$core xMax] - $margin, int($x))) }] \
+    [expr { max([$core yMin] + $margin, min([$core yMax] - $margin, int($y))) }]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set partition_pins {}
+set sram_pins {}
+foreach entry $::macro_clock_pins {
+  if { [[[[lindex $entry 0] getInst] getMaster] getName] == "hbf_subarray" } {
+    if { [lindex $entry 1] == "core_clk" } {
+      lappend partition_pins [lindex $entry 0]
+    } else {
+      [lindex $entry 0] connect [$block findNet [lindex $entry 1]]
+    }
+  } else {
+    lappend sram_pins $entry
+  }
+}
+set ::macro_clock_pins $sram_pins
+
+set ordered {}
+foreach iterm $partition_pins {
+  lappend ordered [list [lindex [$iterm getAvgXY] 1] $iterm]
+}
+set ordered [lmap item [lsort -integer -index 0 $ordered] { lindex $item 1 }]
+for { set index 0 } { $index < [llength $ordered] } { incr index 2 } {
+  set pair [lrange $ordered $index [expr { $index + 1 }]]
+  set pair_x 0
+  set pair_y 0
+  foreach iterm $pair {
+    lassign [$iterm getAvgXY] found x y
+    set pair_x [expr { $pair_x + $x / [llength $pair] }]
+    set pair_y [expr { max($pair_y, $y) }]
+  }
+  set trunk [clock_buffer clkbuf_spine_root_$index [$port_box xCenter] [expr { [$port_box yMin] - 2 * $dbu }] $root_net]
+  set branch [clock_buffer clkbuf_spine_$index $pair_x [expr { $pair_y + 4 * $dbu }] $trunk]
+  foreach iterm $pair {
+    lassign [$iterm getAvgXY] found x y
+    set leaf [clock_buffer clkbuf_spine_[[$iterm getInst] getName] $x [expr { $y + 2 * $dbu }] $branch]
+    $iterm connect $leaf
+  }
+}
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# Partitions' mean register arrival
+# The partition's view gives the latency from its pin to its earliest and
+# latest register (min_clock_tree_path and max_clock_tree_path), and their
+# middle stands for the mean.
+set view [open $::env(PARTITION_SLOW_LIB)]
+set text [read $view]
+close $view
+set text [string range $text [string first {pin("core_clk")} $text] end]
+foreach {side pattern} {
+  earliest {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
+  latest {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
+} {
+  if { ![regexp $pattern $text -> $side] } {
+    utl::error FLW 956 "cts_repair: no clock tree path for core_clk in $::env(PARTITION_SLOW_LIB)"
+  }
+}
+proc ::partition_mean { pins earliest latest } {
+  set arrivals {}
+  foreach iterm $pins {
+    lappend arrivals [slow_arrival "[[$iterm getInst] getName]/core_clk" core_clk]
+  }
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + ($earliest + $latest) / 2 }]
+  return [list $mean $arrivals]
+}
+
+# Register tree delay
+# Buffers between the port and the builder's tree, one at a time, until
+# the register mean is within half a buffer of the partitions' mean. The
+# partitions' pins are measured again each time, since the port drives the
+# spine faster once the tree has moved behind the first buffer, and each
+# buffer is legalized before it is measured.
+set tree_loads {}
+foreach iterm [$root_net getITerms] {
+  if { [$iterm isInputSignal] && ![string match clkbuf_spine_root_* [[$iterm getInst] getName]] } {
+    lappend tree_loads $iterm
+  }
+}
+set delay_net $root_net
+set delay_count 0
+set step 0
+while { 1 } {
+  lassign [partition_mean $partition_pins $earliest $latest] partition_mean pin_arrivals
+  set register_mean [mean_clock_arrival core_clk slow]
+  if { $register_mean >= $partition_mean - $step / 2 || $delay_count >= 20 } {
+    break
+  }
+  set delay_net [clock_buffer clkbuf_tree_delay_$delay_count \
+    [expr { [$port_box xCenter] + 2 * $dbu }] [expr { [$port_box yMin] - 4 * $dbu }] $delay_net]
+  foreach iterm $tree_loads {
+    $iterm connect $delay_net
+  }
+  incr delay_count
+  detailed_placement
+  estimate_parasitics -placement
+  set step [expr { [mean_clock_arrival core_clk slow] - $register_mean }]
+}
+utl::info FLW 957 [format "cts_repair: partitions' pins at %s ps, their registers at %.1f ps mean (view %.1f to %.1f); %d delay buffers put the top's at %.1f" \
+  [join [lmap value $pin_arrivals { format %.1f $value }] ", "] $partition_mean $earliest $latest $delay_count $register_mean]
+
+# Scheduled offsets
+# Every row of this level must match a weight SRAM, since those are the only
+# sinks that this script places on the tree.
+set rows {}
+set schedule [open $::env(SKEW_SCHEDULE)]
+foreach line [split [read $schedule] "\n"] {
+  lassign [split $line ,] level pattern direction offset
+  if { $level != $::env(DESIGN_NAME) } {
+    continue
+  }
+  set signed [expr { $direction == "early" ? -$offset : $offset }]
+  set matched 0
+  foreach entry $::macro_clock_pins {
+    if { [string match $pattern [[[lindex $entry 0] getInst] getName]] } {
+      incr matched
+    }
+  }
+  if { $matched == 0 } {
+    utl::error FLW 950 "cts_repair: schedule row $pattern matches no weight SRAM"
+  }
+  lappend rows [list $pattern $signed]
+}
+close $schedule
+
+# Weight SRAM clocks
+# Each SRAM gets a buffer beside its clock pin, at the top corner on the
+# side that faces the logic, fed by a tap buffer on a register tree net.
+# The tap moves up the tree from the nearest leaf, one level at a time, and
+# with each size in CTS_BUF_LIST for the SRAM's buffer the arrival is
+# measured there. The net and size that come nearest the target are kept.
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm root_name
+  set sram [$iterm getInst]
+  set sram_name [$sram getName]
+  set offset 0.0
+  foreach row $rows {
+    if { [string match [lindex $row 0] $sram_name] } {
+      set offset [lindex $row 1]
+      break
+    }
+  }
+  set target [expr { $register_mean + $offset }]
+
+  lassign [$iterm getAvgXY] found x y
+  set best_leaf "NULL"
+  set best_distance 0
+  foreach leaf [tree_leaves [$block findNet $root_name]] {
+    set driver [net_driver $leaf]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $best_leaf == "NULL" || $distance < $best_distance } {
+      set best_leaf $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best_leaf == "NULL" } {
+    utl::error FLW 951 "cts_repair: no leaf of $root_name for $sram_name"
+  }
+
+  set index [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
+  set tap [odb::dbInst_create $block $buffer_master "clkbuf_sram_tap_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_[string map {/ _} $sram_name]"]
+  set tap_net [odb::dbNet_create $block "clknet_sram_tap_[string map {/ _} $sram_name]"]
+  $net setSigType CLOCK
+  $tap_net setSigType CLOCK
+  foreach buffer_pin [$buffer getITerms] {
+    if { [$buffer_pin isInputSignal] } {
+      $buffer_pin connect $tap_net
+    } elseif { [$buffer_pin isOutputSignal] } {
+      $buffer_pin connect $net
+    }
+  }
+  foreach tap_pin [$tap getITerms] {
+    if { [$tap_pin isInputSignal] } {
+      set tap_input $tap_pin
+    } elseif { [$tap_pin isOutputSignal] } {
+      $tap_pin connect $tap_net
+    }
+  }
+  $iterm connect $net
+  set sram_box [$sram getBBox]
+  if { $x > ([$sram_box xMin] + [$sram_box xMax]) / 2 } {
+    set buffer_x [expr { $x + 3 * $dbu }]
+  } else {
+    set buffer_x [expr { $x - 3 * $dbu - [$buffer_master getWidth] }]
+  }
+  $buffer setLocation $buffer_x [expr { $y - 2 * $dbu }]
+  $buffer setPlacementStatus PLACED
+  $tap setPlacementStatus PLACED
+
+  # The tap sits beside the driver of the net it is on, so that the tree
+  # net sees one short load and the long wire to the SRAM has a strong
+  # driver. Six SRAMs hung on one BUFx8 net had 374 ps of slew.
+  set pin_name "$sram_name/[[$iterm getMTerm] getName]"
+  set chosen "NULL"
+  set chosen_error 0
+  foreach candidate [nets_above $best_leaf] {
+    $tap_input connect $candidate
+    set driver [net_driver $candidate]
+    if { $driver != "NULL" } {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    } else {
+      lassign [list [$port_box xCenter] [$port_box yMin]] driver_x driver_y
+    }
+    $tap setLocation [expr { $driver_x + 2 * $dbu }] [expr { max($driver_y - 2 * $dbu, [[$block getCoreArea] yMin]) }]
+    set earliest 1e30
+    foreach master_name $::env(CTS_BUF_LIST) {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set arrival [slow_arrival $pin_name core_clk]
+      set earliest [expr { min($earliest, $arrival) }]
+      set error [expr { abs($arrival - $target) }]
+      if { $chosen == "NULL" || $error < $chosen_error } {
+        set chosen $candidate
+        set chosen_master $master_name
+        set chosen_location [$tap getLocation]
+        set chosen_error $error
+        set chosen_arrival $arrival
+      }
+    }
+    if { $earliest < $target } {
+      break
+    }
+  }
+  $tap_input connect $chosen
+  $tap setLocation {*}$chosen_location
+  $buffer swapMaster [[ord::get_db] findMaster $chosen_master]
+  utl::info FLW 952 [format "cts_repair: %s from %s by %s at %.1f ps, target %.1f (registers %.1f, offset %.1f)" \
+    $sram_name [$chosen getName] $chosen_master $chosen_arrival $target $register_mean $offset]
+}
+
+# DFE clock ports
+# A DFE clock has one sink, its partition's pin, so the builder leaves the
+# net alone. Each port gets a buffer of its own beside it.
+set port_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+foreach port [get_ports dfe_clk*] {
+  set port_name [get_name $port]
+  set port_net [$block findNet $port_name]
+  set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $port_master clkbuf_port_$port_name]
+  set net [odb::dbNet_create $block clknet_port_$port_name]
+  $net setSigType CLOCK
+  set loads [$port_net getITerms]
+  foreach buffer_pin [$buffer getITerms] {
+    if { [$buffer_pin isInputSignal] } {
+      $buffer_pin connect $port_net
+    } elseif { [$buffer_pin isOutputSignal] } {
+      $buffer_pin connect $net
+    }
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+  $buffer setLocation \
+    [expr { max([$core xMin] + $margin, min([$core xMax] - $margin, [$pin_box xCenter])) }] \
+    [expr { max([$core yMin] + $margin, min([$core yMax] - $margin, [$pin_box yCenter])) }]
+  $buffer setPlacementStatus PLACED
+}
+
+# Setup and hold repair
+estimate_parasitics -placement
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Clock arrivals at the slow corner
+estimate_parasitics -placement
+foreach inst [get_cells -filter "ref_name == hbf_subarray"] {
+  utl::info FLW 953 [format "cts_repair: %s/core_clk at %.1f ps" [get_name $inst] \
+    [slow_arrival [get_name $inst]/core_clk core_clk]]
+}
+foreach entry $::macro_clock_pins {
+  set iterm [lindex $entry 0]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  utl::info FLW 954 [format "cts_repair: %s at %.1f ps" $pin_name [slow_arrival $pin_name core_clk]]
+}
+utl::info FLW 955 [format "cts_repair: core_clk registers at %.1f ps mean" [mean_clock_arrival core_clk slow]]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
