@@ -11,20 +11,25 @@ subarray's DFE lane clock. The top, `bohol_hbf`, holds the weight ping-pong
 in six SRAMs, the symbol timing and the register port over four copies of the
 hardened partition `hbf_subarray`, each with two delay-line register files.
 
-![bohol_hbf placed: four partitions in a row along the south edge, the six weight SRAMs at the north edge](runs/bohol_hbf_placed.png)
+![bohol_hbf routed: four partitions in a row along the south edge, the six weight SRAMs at the north edge](runs/bohol_hbf_routed.png)
 
-*The top after placement (run top-p2): the four `hbf_subarray` partitions in
-a row along the south edge, the six weight SRAMs at the north edge, the top's
-logic between them.*
+*The routed top (run top-c2): the four `hbf_subarray` partitions in a row
+along the south edge, the six weight SRAMs at the north edge, the top's logic
+between them. runs/hbf_subarray_routed.png shows a partition.*
 
 Status
 ------
 
-Nothing is signed off yet: no level has been through a whole `signoff run`
-with SIGNOFF PASS. The RTL, testbench, model, constraints and flow through
-placement are in place at full size. The clock tree, routing, GDS, views from
-the routed partition and the whole sign-off run are the open work. Figures
-name the run that made them; runs/ holds each run's record.
+Nothing is signed off yet: no level has had a whole `signoff run` end in
+SIGNOFF PASS. Both levels are built at full size and routed to GDS. The
+partition's whole sign-off run (on run hs-r1, commit 42708b8) misses only
+setup, by 1.1 ps at one endpoint, and a structure item now answered in its
+configuration (see below for the checks still running when this was
+written). The top routes with no router violations but misses setup on its
+scan ports and the slew limit on 72 nets (run top-c2), and was built on the
+partition's clock-tree views rather than its routed ones. Figures name the
+run that made them; runs/ holds each run's record, and signoff/pending the
+open misses.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -34,25 +39,27 @@ name the run that made them; runs/ holds each run's record.
 | bench runs | 12 runs under 40 s | 12 pass, 6.5 s | `signoff --only bench`, d3c7353 |
 | mutants | 26 of 30, 14 of 20 in control | partition 28/30, 19/20; top 29/30, 19/20 | CI run of d3c7353 (runs/mutants.rst) |
 | coverage | 90% of lines and branches | both levels pass | `signoff --only coverage`, cdf9056 |
-| early sign-off (sdc, constrained, exceptions) | pass | both levels pass | placed partition and synthesized top, d3c7353 |
-| placed setup, `core_clk`, partition | WNS no worse than -50 ps | -49.8 ps | hs-p4 (RTL of d5f5434) |
-| placed setup, `core_clk`, top | WNS no worse than -50 ps | +98.5 ps (estimate: partition by its placement model) | top-p2 |
-| cells, partition | 24,000 planned, 48,000 bar | 34,333 synthesized, 35,977 placed | hs-s2, hs-p4 |
-| cells, top's own | 10,000 planned, 20,000 bar | 4,258 placed | top-p2 |
-| SLVT share of cells | at most 28% | partition 31.7% (open), top 16.5% | hs-p4, top-p2 |
-| setup and hold, both modes, SS and FF with OCV | met | not run on a routed design | |
-| `core_clk` / `dfe_clk` insertion | 600 / 350 ps | partition clock tree in progress, not signed off | |
-| skew across the hierarchy / in a partition | 100 / 80 ps | not measured on a routed design | |
-| hold buffers | under 8% of cell area per level | not measured | |
-| static IR drop per rail | 2% top, 1% partition | not run | |
-| DRC, LVS | stock block's classes only | not run | |
+| placed setup, `core_clk` | WNS no worse than -50 ps | partition -2.0 ps, top +98.5 ps (estimate) | hs-r1, top-p2 |
+| routed setup at SS, func, partition | met | -1.1 ps at 1 of 7,564 endpoints; hold met | sign-off of hs-r1, 42708b8 |
+| routed setup at SS, top | met | -104.3 ps, all on `u_subarray3`'s scan ports; hold +0.6 ps at FF (estimate: partition by its clock-tree views) | top-c2, 42708b8 |
+| `core_clk` insertion | at most 600 ps | partition 339 ps; port to partition pins 159 to 180 ps; about 463 ps to any sink (estimate from views) | hs-r1, top-c2 |
+| `dfe_clk` insertion | at most 350 ps | 88 ps in the partition plus about 38 ps in the top | hs-r1, top-c2 |
+| skew in a partition / across the hierarchy | 80 / 100 ps | 67 ps / 88.5 ps (estimate from views; no flat run yet) | hs-r1, top-c2 |
+| hold buffers | under 8% of cell area per level | top 5.9%; partition not yet reported | top-c2 |
+| SLVT share of cells | at most 28% | partition 27.0% after Vt recovery, top 15.9% | hs-r1, top-c2 |
+| cells, partition | 24,000 planned, 48,000 bar | 34,333 synthesized | hs-s2 |
+| cells, top's own | 10,000 planned, 20,000 bar | 5,060 routed | top-c2 |
+| static IR drop, partition | 1% | passes sign-off's ir check (supplies at its M6 pins) | sign-off of hs-r1 |
+| static IR drop, top | 2% | 0.96% on VDD from the flow's own analysis, not sign-off's | top-c2 |
+| partition sign-off checks | pass | lock, placement, grid, size, design, equiv, lvs, parasitics, electrical, corners, crossings, macros, routing, clocks, constrained, exceptions, sdc, bench, power, coverage, ir pass; slack and structure fail | sign-off of hs-r1 |
 
-What is open, besides the rows above marked not run: the SLVT share of the
-partition, the partition's back end (clock tree with its scheduled offsets,
-routing, GDS, routed views), the top's back end, the whole `signoff run` of
-each level, flat timing, the skew table from a routed tree, `make signoff`
-from a clean checkout, and RTL freeze. Four surviving mutants are argued
-equivalent in runs/mutants.rst rather than proved.
+What is open: the partition's 1.1 ps setup miss (an ECO stage on the routed
+database is not written yet), the top rebuilt on the partition's routed
+views, its scan-port budget and slew misses, the top's whole `signoff run`,
+flat timing of the hierarchy, the skew table from the routed trees,
+`make signoff` from a clean checkout, and RTL freeze. Four surviving mutants
+are argued equivalent in runs/mutants.rst rather than proved, and one more
+was proved so on a copy of its module.
 
 Layout of the repository
 ------------------------
@@ -86,6 +93,9 @@ of their inputs changes.
 | `make place-hbf_subarray` | floorplan, power grid, scan flops and placement of the partition |
 | `make abstract-hbf_subarray` | the partition's LEF and one Liberty view per corner |
 | `make place-bohol_hbf` | the top through placement on the partition's views |
+| `make cts-hbf_subarray`, `route-hbf_subarray`, `final-hbf_subarray`, `views-hbf_subarray` | the partition's clock tree, routing, GDS and routed views |
+| `make signoff-hbf_subarray` | the partition's whole `signoff run` |
+| `make cts-bohol_hbf`, `route-bohol_hbf`, `final-bohol_hbf` | the top's clock tree, routing and GDS on the routed partition |
 | `make ci` | the test command below |
 
 Test command
