@@ -310,6 +310,16 @@ early offsets, because they add no insertion delay.
                                            insertion budget                                      address pins
    ======================================  ===================  ===============================  ==============================
 
+The built trees changed this plan in two places. The read address is
+registered at the SRAM pins, and at placement the accumulator and address
+registers had 319 to 637 ps of setup slack without an offset, so the
+partition has no scheduled offset and flow/skew_schedule.csv lists only the
+weight SRAMs. The partition's tree came out at about 300 ps rather than
+220 ps (run hs-r1: 303 ps to the last sink, 56.6 ps of skew), because each
+of its 59 clock gates adds levels that the ungated branches are padded to
+match. The top's spine reaches the partition pins in 159 to 180 ps (run
+top-c2), so the sum still fits within 600 ps with no late offset.
+
 The weight SRAMs need 50 ps of hold at every input. Met by buffers (about five
 an input), that would take about 160 um2, more than 10% of the top's cell area
 against the 8% limit. A 60 ps early clock meets it from the launch flops'

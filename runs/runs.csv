@@ -17,3 +17,6 @@ top-p3a,bohol_hbf,detailed placement,-1329.9,-614108.4,,,,606,4303,21.4,partitio
 top-p3,bohol_hbf,detailed placement,-193.5,-11204.2,,0.099,,570,4163,18.3,hs-r1 clock tree views; die 542.16 x 178.20 um; scan_en false paths between clocks in the flow's mode
 top-c1,bohol_hbf,clock tree,-362.3,-62137.8,9.7,0,,652,4931,16.1,own spine: partition pins 173-183 ps; top registers 473 ps; every setup miss from scan ports; global route repair stalled at -406.6 and stopped
 top-c2,bohol_hbf,GDS,-104.3,-339.0,0.6,0,0,675,5060,15.9,spine pins 173-183 ps; top registers 423 ps against partitions' 426; SRAMs -35 to -65 ps; scan_en setup over five cycles in the flow's mode; misses are u_subarray3 scan ports; global route -120.2 ps; 72 slew misses after route; hierarchy skew 88.5 ps at SS from the views
+hs-r1c,hbf_subarray,clock tree,-8.0,-44.9,9.5,,,,,,rotator select registered; scan_en timed; skew 67.2 ps insertion 339.1 ps (report estimate)
+hs-r1g,hbf_subarray,global route,-19.7,-804.7,10.0,0,,,,27.0,vt_recover 1559 SLVT to LVT; first try stopped at FLW-0942 (stale worst slack)
+hs-r1,hbf_subarray,routed,-1.1,-1.1,0.8,0,0,5046,39032,26.9,detailed route 77 min; extracted skew 56.6 ps insertion 303.4 ps; sign-off setup -1.09 ps at one endpoint
