@@ -22,10 +22,11 @@ Status
 
 Nothing is signed off yet: no level has had a whole `signoff run` end in
 SIGNOFF PASS. Both levels are built at full size and routed to GDS. The
-partition's whole sign-off run (on run hs-r1, commit 42708b8) misses only
-setup, by 1.1 ps at one endpoint, and a structure item now answered in its
-configuration (see below for the checks still running when this was
-written). The top routes with no router violations but misses setup on its
+partition's whole sign-off run (on run hs-r1, commit 42708b8) ends in
+SIGNOFF FAIL on four checks: setup, by 1.1 ps at one endpoint; gate
+simulation of the synthesized netlist from one of its random starts; a
+structure item now answered in its configuration; and the record, which only
+a complete run can write. The top routes with no router violations but misses setup on its
 scan ports and the slew limit on 72 nets (run top-c2), and was built on the
 partition's clock-tree views rather than its routed ones. Figures name the
 run that made them; runs/ holds each run's record, and signoff/pending the
@@ -45,16 +46,17 @@ open misses.
 | `core_clk` insertion | at most 600 ps | partition 339 ps; port to partition pins 159 to 180 ps; about 463 ps to any sink (estimate from views) | hs-r1, top-c2 |
 | `dfe_clk` insertion | at most 350 ps | 88 ps in the partition plus about 38 ps in the top | hs-r1, top-c2 |
 | skew in a partition / across the hierarchy | 80 / 100 ps | 67 ps / 88.5 ps (estimate from views; no flat run yet) | hs-r1, top-c2 |
-| hold buffers | under 8% of cell area per level | top 5.9%; partition not yet reported | top-c2 |
-| SLVT share of cells | at most 28% | partition 27.0% after Vt recovery, top 15.9% | hs-r1, top-c2 |
+| hold buffers | under 8% of cell area per level | partition 3.4%, top 5.9% | hs-r1, top-c2 |
+| SLVT share of cells | at most 28% | partition 26.9% after Vt recovery, top 15.9% | hs-r1, top-c2 |
 | cells, partition | 24,000 planned, 48,000 bar | 34,333 synthesized | hs-s2 |
 | cells, top's own | 10,000 planned, 20,000 bar | 5,060 routed | top-c2 |
-| static IR drop, partition | 1% | passes sign-off's ir check (supplies at its M6 pins) | sign-off of hs-r1 |
+| static IR drop, partition | 1% | 0.42% (2.9 mV), sign-off's ir check, supplies at its M6 pins | sign-off of hs-r1 |
 | static IR drop, top | 2% | 0.96% on VDD from the flow's own analysis, not sign-off's | top-c2 |
-| partition sign-off checks | pass | lock, placement, grid, size, design, equiv, lvs, parasitics, electrical, corners, crossings, macros, routing, clocks, constrained, exceptions, sdc, bench, power, coverage, ir pass; slack and structure fail | sign-off of hs-r1 |
+| partition sign-off checks | pass | lock, placement, grid, size, design, equiv, lvs, drc, parasitics, electrical, corners, crossings, macros, routing, clocks, constrained, exceptions, sdc, bench, power, coverage, ir pass; slack, gatesim, structure and record fail | sign-off of hs-r1, 42708b8 |
 
 What is open: the partition's 1.1 ps setup miss (an ECO stage on the routed
-database is not written yet), the top rebuilt on the partition's routed
+database is not written yet), the gate simulation from one random start, the
+top rebuilt on the partition's routed
 views, its scan-port budget and slew misses, the top's whole `signoff run`,
 flat timing of the hierarchy, the skew table from the routed trees,
 `make signoff` from a clean checkout, and RTL freeze. Four surviving mutants
