@@ -9,7 +9,8 @@ of the revised plan. Every fix is part of the specification.
 Testbench runs are named by their plusargs. They are all in
 ``tb/bohol_hbf_tb.sv`` and run with ``signoff run signoff/bohol_hbf.toml
 --only bench``. Their results come from sign-off and are not recorded here.
-Flow items are covered by runs of a later milestone, marked "not run yet".
+Flow items are covered by the runs named in runs/, and what has not run yet
+is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -103,30 +104,35 @@ Flow items are covered by runs of a later milestone, marked "not run yet".
      - serious
      - No offset on the capture registers, early offsets on the accumulator
        and address registers, and about 220 ps of tree in each level.
-     - not run yet: the sign-off timing check's clock latency figure and the
-       project's flat insertion-delay check after the clock tree
+     - partition tree 303 ps (run hs-r1), top spine 159 to 180 ps to the
+       partition pins (run top-c2), about 463 ps in all as an estimate from
+       the partition's views; the flat check is not run yet
    * - DR-11
      - Hold buffers at the 444 weight SRAM inputs (50 ps hold, about five
        buffers an input) took about 13.5% of the top's cell area against
        8%.
      - serious
      - The weight SRAM clocks run about 60 ps early as a scheduled offset.
-     - not run yet: the project's hold-buffer share script and skew table
+     - hold buffers 5.9% of the top's cell area with the SRAMs 43 to 70 ps
+       early (run top-c2, scripts/cell_mix.py); the skew table from the
+       routed tree is not run yet
    * - DR-12
      - With bumps 50 um apart and one source point a bump, the top's drop
        over the partition row came to 2.4% to 5% against its 2%.
      - serious
      - Each rail's bumps about 35 um apart over the row, modelled as points
        across each pad, and the drop derived from the row's power density.
-     - not run yet: the sign-off static IR drop check with the bump sources
+     - partition 0.42% in its sign-off run (hs-r1); the top's sign-off run
+       with the bump sources is not run yet
    * - DR-13
      - At 0.12 um2 a cell the partition outline was about 20% small, since
        every flop is a 0.36 um2 scan flop and no cell is under 0.087 um2.
      - minor
      - Flops counted apart, about 0.15 um2 a cell, giving a 107 x 72 um
        partition and a 480 x 160 um die.
-     - not run yet: the synthesized cell area and the project's floorplan
-       check of utilization
+     - the outlines now come from the synthesized area with every flop at
+       its scan size (122.04 x 82.08 um partition, runs hs-s2 and hs-p4), and
+       scripts/check_floorplan.py holds utilization to 54%
    * - DR-14
      - Slot ``k+1``'s set completed only after slot ``k+1`` began. Every
        later slot then swapped in the previous slot's set, and since a
