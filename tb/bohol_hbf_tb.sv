@@ -989,7 +989,9 @@ module bohol_hbf_tb;
       if (dfe_reset_acted[lane] && lane_valid[lane] && ((!dfe_rst_n[lane] && dfe_low_edges[lane] >= 4)
           || (dfe_rst_n[lane] && dfe_high_edges[lane] <= 4)))
         fail($sformatf("lane%0d_valid high during its reset", lane));
-      if (lane_valid[lane])
+      // Outputs are judged only once the lane's reset has acted: before
+      // that, the lane registers hold their power-up values.
+      if (dfe_reset_acted[lane] && lane_valid[lane])
         lane_sample(lane, lane_data[lane]);
     end
   end
