@@ -24,7 +24,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   PROJECT_ROOT=$(ROOT) LEVEL_BUILD=$(BUILD)/$(1) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(2) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(2) PARTITION_VIEWS=$(TOP_VIEWS_DIR) \
   OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -32,7 +32,7 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 
 # Inputs of each stage
 synth_inputs = designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc \
-  flow/scripts/synth.tcl
+  flow/scripts/synth.tcl $(if $(filter bohol_hbf,$(1)),$(TOP_VIEW_FILES))
 floorplan_inputs = flow/scripts/floorplan.py flow/scripts/scan_swap.tcl flow/scripts/pdn_$(1).tcl
 place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/place_repair.tcl
 
@@ -43,7 +43,7 @@ FORCE:
 .SECONDARY:
 
 # Settings of some stages: the lines of config.mk under their headings
-STAGE_HEADINGS := Synthesis|Timing corners|Floorplan|Placement|Clock tree|Routing|Finishing|Views
+STAGE_HEADINGS := Synthesis|Timing corners|Floorplan|Placement|Clock tree|Routing|ECO|Finishing|Views
 config_section = awk 'BEGIN { keep = 1 } /^\# ($(STAGE_HEADINGS))/ { keep = /^\# ($(2))/ } keep' flow/$(1)/config.mk
 
 # $(1) level, $(2) stage, $(3) input files, $(4) config.mk headings
@@ -93,18 +93,29 @@ $(BUILD)/%/placed_timing.rpt: $(BUILD)/%/stamps/place.done flow/scripts/report_p
 	  $(call results,$*)/3_place.odb $(BUILD)/$*/placed.png > $(BUILD)/$*/placed_colours.txt
 
 # Partition views for the top, one corner per session so that each view
-# keeps its own corner's clock-to-output
-PARTITION_VIEWS := $(addprefix $(call results,hbf_subarray)/hbf_subarray,.lef _slow.lib _typ.lib _fast.lib)
+# keeps its own corner's clock-to-output. The placed partition's go to
+# views_placed (CI's early top), the routed one's to views.
 $(BUILD)/hbf_subarray/stamps/abstract.done: $(BUILD)/hbf_subarray/stamps/place.done \
     $(BUILD)/hbf_subarray/stamps/abstract.hash
 	for corner in slow typ fast; do \
 	  $(call orfs,hbf_subarray,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=write_views_$$corner CORNERS=$$corner VIEW_SOURCE=3_place || exit 1; \
+	    RUN_LOG_NAME_STEM=write_views_$$corner CORNERS=$$corner VIEW_SOURCE=3_place \
+	    VIEW_DIR=$(BUILD)/hbf_subarray/views_placed || exit 1; \
 	done
 	touch $@
 
-# The top needs the partition's views before synthesis
-$(BUILD)/bohol_hbf/stamps/synth.done: $(BUILD)/hbf_subarray/stamps/abstract.done
+# The top is synthesized on the partition's views, and every top stage
+# follows their content: the routed partition's, or with TOP_VIEWS=placed
+# the placed one's
+ifeq ($(TOP_VIEWS),placed)
+TOP_VIEWS_DIR := $(BUILD)/hbf_subarray/views_placed
+TOP_VIEWS_STAMP := $(BUILD)/hbf_subarray/stamps/abstract.done
+else
+TOP_VIEWS_DIR := $(BUILD)/hbf_subarray/views
+TOP_VIEWS_STAMP := $(BUILD)/hbf_subarray/stamps/views.done
+endif
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS_DIR)/hbf_subarray,.lef _slow.lib _typ.lib _fast.lib)
+$(BUILD)/bohol_hbf/stamps/synth.hash: $(TOP_VIEWS_STAMP)
 
 # CI checks on the globally placed partition
 .PHONY: check-placed-hbf_subarray
@@ -166,20 +177,29 @@ $(BUILD)/hbf_subarray/stamps/route.done: $(BUILD)/hbf_subarray/stamps/grt.done
 	$(call orfs,hbf_subarray,$(NUM_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Timing ECO on each routed level: slower flavours where the fast corner's
+# hold is under its margin, SLVT on the slow corner's paths under theirs. It
+# reads the router's output and writes 5_route.odb, so it repeats exactly.
+$(foreach level,$(LEVELS),$(eval $(call stage_hash,$(level),eco,flow/scripts/eco_timing.tcl constraints/$(level).sdc,ECO)))
+$(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.hash
+	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(BUILD)/$*/eco.rpt
+	touch $@
+
 # Extraction, final report and GDS
-$(BUILD)/hbf_subarray/stamps/final.done: $(BUILD)/hbf_subarray/stamps/route.done \
+$(BUILD)/hbf_subarray/stamps/final.done: $(BUILD)/hbf_subarray/stamps/eco.done \
     $(BUILD)/hbf_subarray/stamps/final.hash
 	$(call orfs,hbf_subarray,$(NUM_CORES)) do-finish do-gds
 	touch $@
 
 # Views of the routed partition for the top, one corner per session
-ROUTED_VIEWS := $(addprefix $(call results,hbf_subarray)/hbf_subarray,.lef _slow.lib _typ.lib _fast.lib)
 $(BUILD)/hbf_subarray/stamps/views.done: $(BUILD)/hbf_subarray/stamps/final.done \
     $(BUILD)/hbf_subarray/stamps/views.hash
 	for corner in slow typ fast; do \
 	  $(call orfs,hbf_subarray,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=write_views_$$corner CORNERS=$$corner VIEW_SOURCE=6_final \
-	    VIEW_SPEF=$(call results,hbf_subarray)/6_final.spef || exit 1; \
+	    VIEW_SPEF=$(call results,hbf_subarray)/6_final.spef \
+	    VIEW_DIR=$(BUILD)/hbf_subarray/views || exit 1; \
 	done
 	touch $@
 
@@ -208,11 +228,12 @@ $(BUILD)/hbf_subarray/routed.png: $(BUILD)/hbf_subarray/stamps/final.done flow/s
 	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/layout_picture.py \
 	  $(call results,hbf_subarray)/6_final.odb $@ > $(BUILD)/hbf_subarray/routed_colours.txt
 
-.PHONY: cts-hbf_subarray grt-hbf_subarray route-hbf_subarray final-hbf_subarray views-hbf_subarray \
+.PHONY: cts-hbf_subarray grt-hbf_subarray route-hbf_subarray eco-hbf_subarray final-hbf_subarray views-hbf_subarray \
   check-routed-hbf_subarray signoff-hbf_subarray
 cts-hbf_subarray: $(BUILD)/hbf_subarray/clock_tree_cts.rpt
 grt-hbf_subarray: $(BUILD)/hbf_subarray/stamps/grt.done
 route-hbf_subarray: $(BUILD)/hbf_subarray/stamps/route.done
+eco-hbf_subarray: $(BUILD)/hbf_subarray/stamps/eco.done
 final-hbf_subarray: $(BUILD)/hbf_subarray/stamps/final.done
 views-hbf_subarray: $(BUILD)/hbf_subarray/stamps/views.done
 check-routed-hbf_subarray: $(BUILD)/hbf_subarray/clock_tree_final.rpt \
@@ -247,7 +268,7 @@ $(BUILD)/bohol_hbf/stamps/route.done: $(BUILD)/bohol_hbf/stamps/grt.done
 	touch $@
 
 # The GDS merge takes the partition's own layout
-$(BUILD)/bohol_hbf/stamps/final.done: $(BUILD)/bohol_hbf/stamps/route.done \
+$(BUILD)/bohol_hbf/stamps/final.done: $(BUILD)/bohol_hbf/stamps/eco.done \
     $(BUILD)/bohol_hbf/stamps/final.hash $(BUILD)/hbf_subarray/stamps/final.done
 	$(call orfs,bohol_hbf,$(NUM_CORES)) do-finish do-gds
 	touch $@
@@ -256,10 +277,11 @@ $(BUILD)/bohol_hbf/routed.png: $(BUILD)/bohol_hbf/stamps/final.done flow/scripts
 	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/layout_picture.py \
 	  $(call results,bohol_hbf)/6_final.odb $@ > $(BUILD)/bohol_hbf/routed_colours.txt
 
-.PHONY: cts-bohol_hbf grt-bohol_hbf route-bohol_hbf final-bohol_hbf
+.PHONY: cts-bohol_hbf grt-bohol_hbf route-bohol_hbf eco-bohol_hbf final-bohol_hbf
 cts-bohol_hbf: $(BUILD)/bohol_hbf/stamps/cts.done
 grt-bohol_hbf: $(BUILD)/bohol_hbf/stamps/grt.done
 route-bohol_hbf: $(BUILD)/bohol_hbf/stamps/route.done
+eco-bohol_hbf: $(BUILD)/bohol_hbf/stamps/eco.done
 final-bohol_hbf: $(BUILD)/bohol_hbf/routed.png
 
 # Continuous integration: the README's test command. The bench and mutants
@@ -267,7 +289,8 @@ final-bohol_hbf: $(BUILD)/bohol_hbf/routed.png
 # checks and early sign-off, and the top is synthesized on the partition's
 # placement views for its own early sign-off.
 .PHONY: ci ci-model ci-signoff early-bohol_hbf
-ci: ci-model ci-signoff ci-flow early-bohol_hbf
+ci: ci-model ci-signoff ci-flow
+	$(MAKE) --no-print-directory early-bohol_hbf TOP_VIEWS=placed
 
 ci-model:
 	$(PYTHON) -m pytest -q tests
@@ -276,6 +299,13 @@ ci-signoff:
 	signoff run signoff/hbf_subarray.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hbf_subarray
 	signoff run signoff/bohol_hbf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bohol_hbf
 
+# Sign-off reads the partition's views from views/, where CI, which routes
+# no partition, puts the placed ones
 early-bohol_hbf: $(BUILD)/bohol_hbf/stamps/synth.done
+	if [ "$(TOP_VIEWS)" = placed ] && [ ! -e $(BUILD)/hbf_subarray/stamps/views.done ]; then \
+	  mkdir -p $(BUILD)/hbf_subarray/views && cp $(TOP_VIEW_FILES) $(BUILD)/hbf_subarray/views/; fi
 	signoff run signoff/bohol_hbf.toml --early $(call results,bohol_hbf)/1_2_yosys.v \
 	  --out build/signoff/early_bohol_hbf
+
+# Sign-off of both levels, our own checks and make signoff
+include mk/signoff.mk

@@ -118,13 +118,17 @@ set_output_delay {*}$reg_edge -min 0 [get_ports -filter "direction == output" cs
 # Scan chains
 # Partition n has chains 5n to 5n+3 on core_clk and chain 5n+4 on its
 # dfe_clk. Chains 20 and 21 are the top's on core_clk, and chain 22 is on
-# reg_clk. The ports keep a budget in every mode, 1500 ps while shifting and
-# half the core cycle otherwise, so that the ends of every chain are
-# constrained endpoints and no exception is needed outside shift mode.
+# reg_clk. The ports keep a budget in every mode, so that the ends of every
+# chain are constrained endpoints and no exception is needed. While shifting
+# it is 1500 ps, 30% of the period. Outside shift mode the chains carry no
+# data (scan_en low selects D), and a token 100 ps outside leaves the rest of
+# the core cycle to the route across the top: from the west edge to the far
+# partition, the 500 ps of a functional port's budget left u_subarray3's
+# chain ends 87 ps short (run top-c2).
 if {$shifting} {
   set scan_budget 1500
 } else {
-  set scan_budget 500
+  set scan_budget 100
 }
 
 foreach n $partitions {
@@ -151,15 +155,19 @@ set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[22]}]
 set_output_delay {*}$reg_edge -max $scan_budget [get_ports {scan_out[22]}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[22]}]
 
-# In the flow's own mode scan_en is free, so it takes half the cycle from
-# every clock that it enables, and its paths are repaired like the others.
+# In the flow's own mode scan_en is free, and its paths are repaired like the
+# others. The enable must reach the partitions' pins, which the spine clocks
+# about 250 ps ahead of the top's registers that its budget counts from, so
+# it keeps no budget outside and has the whole core cycle on chip: stricter
+# than shift mode's 5 ns, which sign-off times, with no exception. (Half the
+# cycle outside stalled repair at global route in run top-c1.)
 if {$sdc_mode eq "flow"} {
-  set_input_delay {*}$core_edge -max 500 [get_ports scan_en]
+  set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-  set_input_delay {*}$reg_edge -max 500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$reg_edge -max 0 -add_delay [get_ports scan_en]
   set_input_delay {*}$reg_edge -min 0 -add_delay [get_ports scan_en]
   foreach n {0 1 2 3} {
-    set_input_delay {*}$dfe_edge($n) -max 500 -add_delay [get_ports scan_en]
+    set_input_delay {*}$dfe_edge($n) -max 0 -add_delay [get_ports scan_en]
     set_input_delay {*}$dfe_edge($n) -min 0 -add_delay [get_ports scan_en]
   }
 
@@ -175,14 +183,6 @@ if {$sdc_mode eq "flow"} {
       }
     }
   }
-
-  # Setup from scan_en is checked over five cycles of its clock, as in shift
-  # mode, and hold at the launch edge. In one core cycle the enable cannot
-  # reach the partitions' pins, which the spine clocks about 250 ps ahead of
-  # the top's registers that its budget counts from, and repair at global
-  # route stalled on them.
-  set_multicycle_path 5 -setup -from [get_ports scan_en]
-  set_multicycle_path 4 -hold -from [get_ports scan_en]
 }
 
 # Register port crossing

@@ -485,10 +485,31 @@ partition and smaller in the top:
    =========  ===============================  ======================  ===============
 
 Four partitions and the top's own cells come to about 148,000 placed
-instances. The partition outline, derived from its synthesized area at 54%
-with every flop counted at its scan size, is 122.04 x 82.08 um, and the die
-537.84 x 178.20 um (3.02:1). The synthesized area includes the two register
-files (about 560 um2), and the placed area counts standard cells only.
+instances. The synthesized area includes the two register files (about
+560 um2), and the placed area counts standard cells only.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit be59723, the last change to
+``rtl/``. From here an RTL change needs a reason from a report, a review or a
+failing test, and the change and its reason are recorded in ``runs/``. The
+outlines are fixed with it. ``flow/scripts/floorplan.py`` derives them from
+the synthesized netlist, with every flop counted at its scan size:
+
+.. table:: Outlines at RTL freeze
+
+   =========  ============================================================  ==================  ==================
+   level      derivation                                                    core (um)           die (um)
+   =========  ============================================================  ==================  ==================
+   partition  4,661 um2 of cells and 562 um2 of register files at 54%,       120.96 x 79.92      123.12 x 82.08
+              3:2, on the row and track grid
+   top        four partitions, three 10 um channels and two side            540.00 x 176.04     542.16 x 178.20
+              margins across, a 15 um south strip, the partition row
+              and a 73 um top region up
+   =========  ============================================================  ==================  ==================
+
+The die is 3.04:1.
 
 Sign-off
 --------

@@ -2,7 +2,7 @@
 #
 # Usage: openroad -python -exit check_floorplan.py LEVEL CONFIG_MK FLOORPLAN_ODB PLACED_ODB
 #
-# Prints one line per failure and exits non-zero if there is any.
+# Prints one line per failure, and last PASS or FAIL with the count.
 
 import re
 import sys
@@ -102,6 +102,7 @@ def check_utilization(level, block):
     percent = 100.0 * used / area(core)
     print("utilization at floorplan %.1f%% of a %.2f x %.2f um core"
           % (percent, (core.xMax() - core.xMin()) / dbu, (core.yMax() - core.yMin()) / dbu))
+    print("FIGURE %s_floorplan_utilization_pct %.1f" % (level, percent))
     if level == "hbf_subarray" and abs(percent - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail("utilization: %.1f%% at floorplan, target %.0f%% within %.0f"
              % (percent, UTILIZATION, UTILIZATION_TOLERANCE))
@@ -301,10 +302,11 @@ def main():
     check_pins(level, placed)
     check_scan(placed)
 
+    print("FIGURE %s_floorplan_failures %d" % (level, len(failures)))
     if failures:
-        print("check_floorplan: %d failures" % len(failures))
+        print("FAIL: %d failures, first: %s" % (len(failures), failures[0]))
         sys.exit(1)
-    print("check_floorplan: PASS")
+    print("PASS")
 
 
 main()

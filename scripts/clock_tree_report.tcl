@@ -14,6 +14,7 @@
 #   CTR_SCHEDULE    default flow/skew_schedule.csv
 #   CTR_TABLE       where to write the skew table (optional)
 #   CTR_MAX_SKEW_PS default 80, within a partition; 100 for the flat hierarchy
+#   CTR_SKIP_CELLS  cells that are no sinks, such as the partition's view at the top
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -106,6 +107,7 @@ if {[catch {
   set max_offset 120.0
   set max_skew [setting CTR_MAX_SKEW_PS 80]
   set insertion_limits {core_clk 600.0 dfe_clk* 350.0}
+  set skip_cells [setting CTR_SKIP_CELLS]
 
   # Design
   foreach lib [file_list CTR_LIBERTY] {
@@ -172,7 +174,8 @@ if {[catch {
     set arrival {}
     set scheduled {}
     foreach instance [all_registers -cells -clock $clock_name] {
-      if {[string match ICG* [get_property $instance ref_name]]} {
+      set ref_name [get_property $instance ref_name]
+      if {[string match ICG* $ref_name] || $ref_name in $skip_cells} {
         continue
       }
       set instance_name [get_full_name $instance]

@@ -33,6 +33,9 @@ proc file_list {name} {
   return $files
 }
 
+# Sign-off's SPEF has the divider '|', so that the '/' in flattened
+# register names stays part of the name. The reader escapes it to match the
+# netlist, as long as the session's own divider stays '/'.
 proc read_parasitics {entries} {
   foreach entry $entries {
     set parts [split $entry =]
@@ -105,6 +108,42 @@ if {[catch {
     puts "read $sdc (mode $mode)"
   }
   read_parasitics $spef
+
+  # Drivers that no SPEF reached, other than those that drive no load (the
+  # clock tree's dummy loads)
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "no parasitic annotation report"
+  }
+  set loaded {}
+  set listing 0
+  foreach line [split $annotation \n] {
+    if {[string match Found* $line]} {
+      set listing [regexp {unannotated drivers} $line]
+      continue
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend loaded $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net]] > 0} {
+      lappend loaded $name
+    }
+  }
+  puts "FIGURE flat_unannotated_drivers_${mode}_${corner} $unannotated"
+  puts "FIGURE flat_unannotated_loaded_drivers_${mode}_${corner} [llength $loaded]"
+  if {[llength $loaded] > 0} {
+    error "[llength $loaded] drivers of loaded nets have no parasitics, first [lindex $loaded 0]"
+  }
 
   # Slack
   puts "mode $mode, corner $corner"

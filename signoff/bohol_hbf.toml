@@ -30,13 +30,14 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Scan ports keep half the core cycle outside shift mode, so that the ends of
-# every chain are constrained endpoints in every mode.
+# Scan ports carry no data outside shift mode. They keep a token 100 ps
+# outside, so that the ends of every chain are constrained endpoints in
+# every mode and the route across the top has the rest of the cycle.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -59,9 +60,9 @@ model = ["sim/fakeregfile_128x64.v"]
 # Views of the partition as its own flow writes them, one corner a session
 [[macro]]
 name = "hbf_subarray"
-lef = "build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray.lef"
+lef = "build/hbf_subarray/views/hbf_subarray.lef"
 gds = "build/hbf_subarray/results/asap7/hbf_subarray/base/6_final.gds"
-lib = { slow = "build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray_slow.lib", typical = "build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray_typ.lib", fast = "build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray_fast.lib" }
+lib = { slow = "build/hbf_subarray/views/hbf_subarray_slow.lib", typical = "build/hbf_subarray/views/hbf_subarray_typ.lib", fast = "build/hbf_subarray/views/hbf_subarray_fast.lib" }
 
 # Crossings
 [[crossing]]
@@ -89,6 +90,12 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 to = ["u_core_reset.*", "u_reg_reset.*"]
 reason = "asynchronous reset ports into the top's own synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["u_subarray*.cfg_rdata"]
+to = ["u_register_bus.read_data"]
+reason = "bits 31 to 25 of a partition's read data are tied low inside it, so its timing view gives them no clock"
 
 [[crossing]]
 scheme = "other"

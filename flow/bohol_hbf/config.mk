@@ -9,9 +9,11 @@ PROJECT_ROOT ?= $(abspath $(LEVEL_CONFIG_DIR)/../..)
 FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow/scripts
 LEVEL_BUILD  ?= $(PROJECT_ROOT)/build/bohol_hbf
 
-# Partition views, from its placed or routed database, and its layout
-PARTITION = $(PROJECT_ROOT)/build/hbf_subarray/results/asap7/hbf_subarray/base/hbf_subarray
-PARTITION_GDS = $(dir $(PARTITION))6_final.gds
+# Partition views, from its routed database (or its placed one, for CI's
+# early top), and its layout
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/hbf_subarray/views
+PARTITION = $(PARTITION_VIEWS)/hbf_subarray
+PARTITION_GDS = $(PROJECT_ROOT)/build/hbf_subarray/results/asap7/hbf_subarray/base/6_final.gds
 SRAM_LEF  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -73,6 +75,10 @@ export GLOBAL_PLACEMENT_ARGS = -init_density_penalty 1e-5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS     = core_clk {20 21} reg_clk 22
 export SCAN_CHAIN_FILE = $(LEVEL_BUILD)/scan/chains.json
+# Long nets across the top gained slew once routed: 72 pins over the 320 ps
+# limit in run top-c2, the worst 118 ps over. Repair keeps 30% in hand.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply_connect.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
@@ -95,6 +101,12 @@ export CTS_BUF_LIST  = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
+
+# ECO
+# The routed top works hold up to 5 ps at FF and setup up to 2 ps at SS
+export ECO_HOLD_MARGIN     = 5
+export ECO_HOLD_KEEP_SETUP = 20
+export ECO_SETUP_MARGIN    = 2
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

@@ -79,6 +79,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/vt_recover.tcl
 export VT_RECOVER_PCT   = 27
 export VT_RECOVER_SLACK = 30
 
+# ECO
+# Hold inside the partition reads a few ps worse in the flat top than alone
+# (2.8 ps flat against 5.3 ps alone at FF on run hs-r1), so the ECO works
+# hold up to 10 ps at FF by slower flavours on cells with 20 ps of setup to
+# spare, and setup up to 2 ps at SS by SLVT.
+export ECO_HOLD_MARGIN     = 10
+export ECO_HOLD_KEEP_SETUP = 20
+export ECO_SETUP_MARGIN    = 2
+
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
 

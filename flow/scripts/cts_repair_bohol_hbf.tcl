@@ -167,6 +167,65 @@ for { set index 0 } { $index < [llength $ordered] } { incr index 2 } {
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# Far registers
+# The builder hangs a few registers far from their leaf buffer, such as the
+# sym_commit and sym_release port registers beside each partition's pin, and
+# their clock slew reached 146 to 222 ps at SS (run top-r1 before this step,
+# 60 ps allowed at TT). The registers of a leaf net that lie over 45 um from
+# its driver get a buffer of their own for each 40 um square they occupy,
+# fed through a chain with a buffer at least every 60 um, since one long
+# branch slowed every sink of its net (126 um gave 108 ps at SS).
+set far_limit [expr { 45 * $dbu }]
+set square [expr { 40 * $dbu }]
+set hop [expr { 60 * $dbu }]
+set far_count 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [net_driver $net]
+  if { $driver == "NULL" || [$driver getInst] == "NULL" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
+      dict lappend groups [list [expr { $x / $square }] [expr { $y / $square }]] $iterm
+    }
+  }
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $members]
+    set center_x [expr { $sum_x / $count }]
+    set center_y [expr { $sum_y / $count }]
+    set hops [expr { int(ceil((abs($center_x - $driver_x) + abs($center_y - $driver_y)) / double($hop))) }]
+    set feed $net
+    for { set step 1 } { $step < $hops } { incr step } {
+      set feed [clock_buffer clkbuf_far_${far_count}_$step \
+        [expr { $driver_x + ($center_x - $driver_x) * $step / $hops }] \
+        [expr { $driver_y + ($center_y - $driver_y) * $step / $hops }] $feed]
+    }
+    set leaf [clock_buffer clkbuf_far_$far_count $center_x $center_y $feed]
+    foreach iterm $members {
+      $iterm connect $leaf
+    }
+    incr far_count
+  }
+}
+detailed_placement
+utl::info FLW 958 "cts_repair: $far_count buffers for registers far from their leaf buffer"
 estimate_parasitics -placement
 
 # Partitions' mean register arrival

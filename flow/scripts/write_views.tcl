@@ -2,6 +2,7 @@
 # (ORFS 'make run' with CORNERS set to that corner alone)
 #   VIEW_SOURCE  stage whose database is written out, such as 3_place
 #   VIEW_SPEF    extracted parasitics of a routed VIEW_SOURCE (optional)
+#   VIEW_DIR     folder that receives the LEF and the corner's Liberty
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -32,5 +33,6 @@ if { [info exists ::env(VIEW_SPEF)] } {
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+file mkdir $::env(VIEW_DIR)
+write_timing_model -scene $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef

@@ -1,0 +1,199 @@
+# Timing ECO on the routed level, a scripted stage between detailed routing
+# and finishing ('make eco-LEVEL').
+#
+# It reads the router's output (5_3_fillcell.odb), extracts it, and times it
+# in the functional mode at both corners. Cells on paths under
+# ECO_HOLD_MARGIN at the fast corner take a slower flavour where their setup
+# slack stays above ECO_HOLD_KEEP_SETUP, and cells on paths under
+# ECO_SETUP_MARGIN at the slow corner take their SLVT flavour. The flavours
+# of a cell share one layout, so no wire changes. The result is
+# 5_route.odb, from which the finishing stage starts.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set report [open $::env(ECO_REPORT) w]
+
+proc ::eco_note { text } {
+  upvar #0 report report
+  puts $report $text
+  flush $report
+  utl::info FLW 960 "eco: $text"
+}
+
+# Functional constraints with the tree built, as sign-off reads them
+set ::env(HBF_SDC_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+proc ::eco_extract { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
+  }
+}
+
+# Worst slack from a path search at one corner
+proc ::eco_worst { delay corner } {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -corner $corner \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+
+proc ::eco_count { delay corner limit } {
+  llength [find_timing_paths -path_delay $delay -corner $corner -slack_max $limit \
+             -group_path_count 100000 -endpoint_path_count 1]
+}
+
+proc ::eco_figures { label } {
+  upvar #0 hold_margin hold_margin setup_margin setup_margin
+  eco_note [format "%s: setup %.2f ps at slow (%d endpoints under %.0f ps), hold %.2f ps at fast (%d under %.0f ps), %d instances" \
+    $label [eco_worst max slow] [eco_count max slow $setup_margin] $setup_margin \
+    [eco_worst min fast] [eco_count min fast $hold_margin] $hold_margin \
+    [llength [[ord::get_db_block] getInsts]]]
+}
+
+eco_extract eco_before
+eco_figures before
+
+# Hold
+# Cells on paths under the hold margin at the fast corner take a slower
+# flavour (SLVT to LVT, LVT to RVT) where their setup slack allows. A first
+# version inserted delay cells and routed the touched nets again; on the
+# partition the router took the whole design and crashed after 50 minutes
+# (checkConnectivity break on net re_weight[32]), so the ECO keeps every wire.
+proc ::eco_slower { inst } {
+  set name [[$inst getMaster] getName]
+  if { [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} other] == 0 &&
+       [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} other] == 0 } {
+    return "NULL"
+  }
+  return [[ord::get_db] findMaster $other]
+}
+
+proc ::eco_setup_slack { inst } {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if { $pin == "" } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] } {
+      set worst [expr { min($worst, $slack) }]
+    }
+  }
+  return $worst
+}
+
+# Driving cells on a path, from its start, leaving out the clock network,
+# macros and clock gates
+proc ::eco_path_cells { path } {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" || ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+set keep_setup $::env(ECO_HOLD_KEEP_SETUP)
+set hold_swaps 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+               -group_path_count 5000 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  # A swap retimes the design and leaves the paths found before it
+  # dangling, so each round reads every path's cells first.
+  set path_cells [lmap path $paths { eco_path_cells $path }]
+  set changed 0
+  foreach cells $path_cells {
+    foreach inst [lreverse $cells] {
+      set original [$inst getMaster]
+      set slower [eco_slower $inst]
+      if { $slower == "NULL" } {
+        continue
+      }
+      $inst swapMaster $slower
+      if { [eco_setup_slack $inst] < $keep_setup } {
+        $inst swapMaster $original
+        continue
+      }
+      incr changed
+    }
+  }
+  incr hold_swaps $changed
+  if { $changed == 0 } {
+    break
+  }
+}
+eco_note "hold: $hold_swaps cells to a slower flavour"
+eco_figures "after hold"
+
+# Setup
+# The flavours of a cell share one layout, so a swap changes no wire.
+proc ::eco_slvt { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} other] } {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $other]
+  if { $master == "NULL" } {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+set swapped 0
+for { set round 1 } { $round <= 20 } { incr round } {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+               -group_path_count 1000 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  set path_cells [lmap path $paths { eco_path_cells $path }]
+  set changed 0
+  foreach cells $path_cells {
+    foreach inst $cells {
+      if { [eco_slvt $inst] } {
+        incr changed
+      }
+    }
+  }
+  incr swapped $changed
+  if { $changed == 0 } {
+    break
+  }
+}
+eco_note "setup: $swapped cells to SLVT"
+eco_extract eco_after
+eco_figures after
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
