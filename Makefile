@@ -180,10 +180,13 @@ $(BUILD)/hbf_subarray/stamps/route.done: $(BUILD)/hbf_subarray/stamps/grt.done
 # Timing ECO on each routed level: slower flavours where the fast corner's
 # hold is under its margin, SLVT on the slow corner's paths under theirs. It
 # reads the router's output and writes 5_route.odb, so it repeats exactly.
-$(foreach level,$(LEVELS),$(eval $(call stage_hash,$(level),eco,flow/scripts/eco_timing.tcl constraints/$(level).sdc,ECO)))
+eco_inputs = flow/scripts/eco_timing.tcl flow/scripts/eco_apply.tcl constraints/$(1).sdc
+$(foreach level,$(LEVELS),$(eval $(call stage_hash,$(level),eco,$(call eco_inputs,$(level)),ECO)))
 $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.hash
 	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(BUILD)/$*/eco.rpt
+	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_apply
 	touch $@
 
 # Extraction, final report and GDS

@@ -13,7 +13,7 @@ router's output, extracted it, and measured exactly what sign-off had::
 ``detailed_placement`` legalized the new cells, and the wires of every net
 whose pins changed or whose cells moved were removed (5,428 nets). The
 router then took the whole design: its first pass ended with 706,879
-violations, as a routing from scratch does, and after 50 minutes at 8
+violations, as a routing from scratch does, and after about 30 minutes at 8
 threads it stopped::
 
     Error: checkConnectivity break, net re_weight[32]

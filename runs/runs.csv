@@ -20,3 +20,7 @@ top-c2,bohol_hbf,GDS,-104.3,-339.0,0.6,0,0,675,5060,15.9,spine pins 173-183 ps; 
 hs-r1c,hbf_subarray,clock tree,-8.0,-44.9,9.5,,,,,,rotator select registered; scan_en timed; skew 67.2 ps insertion 339.1 ps (report estimate)
 hs-r1g,hbf_subarray,global route,-19.7,-804.7,10.0,0,,,,27.0,vt_recover 1559 SLVT to LVT; first try stopped at FLW-0942 (stale worst slack)
 hs-r1,hbf_subarray,routed,-1.1,-1.1,0.8,0,0,5046,39032,26.9,detailed route 77 min; extracted skew 56.6 ps insertion 303.4 ps; sign-off setup -1.09 ps at one endpoint
+hs-e1,hbf_subarray,ECO (stopped),-1.1,-1.1,5.3,,,,,,routed hold ECO to 15 ps: repair met it but the router took the whole design and crashed after about 30 minutes (checkConnectivity break); nothing written
+hs-e2,hbf_subarray,GDS,5.35,0,9.03,0,,5046,39032,26.9,flavour-only ECO on hs-r1: 86 cells slower for hold and 2 to SLVT for setup; no wire changed
+top-s0,bohol_hbf,sign-off trial,47.6,,-4.3,,,675,5060,15.9,sign-off without drc on top-c2: slew 70 pins; hold -4.3 ps at FF on fh_data inputs; tied read-data bits unlisted; clock slew 11 pins; IR 3.84%
+top-r1,bohol_hbf,detailed route (stopped),0.66,0,,0,805,,,,on hs-r1 routed views; far-register clock buffers; stopped in the second router pass for the power grid change

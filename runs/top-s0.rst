@@ -13,10 +13,12 @@ that the flow's own reports had not shown::
     FAIL  clocks       fail slew/func/TT: 146.47 ps (at most 60), u_symbol_timing/sym_commit[2]$_DFF_P_/CLK; 11 of 736 pins over
     FAIL  sdc          fail input_delay/func: scan_in[0] ... [0, 0.1] ns against the mean clock arrival at SS (min at most 0, max at least 0.5)
 
-The other fifteen checks it ran passed (size, structure, parasitics, equiv,
-placement, corners, constrained, exceptions, grid, macros, routing, power,
-ir, lvs and levels were in the run; levels needs the partition's own passing
-run and is judged again on the real one).
+    FAIL  ir           fail drop/VDD: 3.8429 % (at most 2), 26.9 mV at u_subarray1 (204.696, 54.897)
+    FAIL  levels       fail hbf_subarray: build/signoff/hbf_subarray_full/report.json says FAIL
+
+Thirteen checks passed: size, structure, parasitics, equiv, placement,
+corners, constrained, exceptions, grid, macros, power, lvs and routing.
+Levels failed only because the partition had no passing run yet.
 
 Causes and what followed:
 
@@ -38,3 +40,32 @@ Causes and what followed:
 * The clock-pin slew misses are eleven registers of the top (reset
   synchronizer, register bus state, ``sym_commit`` and ``sym_release``) and
   are looked at on the rebuilt tree.
+* The static drop was studied on copies of the database (sign-off's own
+  script, varied). The check feeds each partition's 50 mA at one point, the
+  partition's centre, into the middle of each of its M6 pins, and the M6 runs
+  from there to the nearest top strap alone took 10.6 of the 26.9 mV. With
+  the same current spread along the pins the partition pins sat at 1.05%, and
+  the worst top cell, near the north edge above the last M8 strap, at 1.33%.
+  The top's grid now has M7 at 5.4 um over the partitions and M8 at 10.8 um.
+  On the study's copy that gave 1.82% on VDD and 1.64% on VSS by sign-off's
+  measure, and with the load spread 0.3% at the partition pins and 0.75% at
+  the worst top cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop, VDD
+     - M7 10.8 um, M8 21.6 um
+     - M7 5.4 um, M8 10.8 um
+   * - sign-off's measure
+     - 3.84%
+     - 1.82%
+   * - partition pins, load spread along them
+     - 1.05%
+     - 0.30%
+   * - worst top cell
+     - 1.33%
+     - 0.75%
+
+The grid figures come from the study's rebuilt copies, which were not
+routed or checked for DRC. The routed top with the new grid is run top-r2.

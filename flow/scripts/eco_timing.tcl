@@ -6,13 +6,17 @@
 # ECO_HOLD_MARGIN at the fast corner take a slower flavour where their setup
 # slack stays above ECO_HOLD_KEEP_SETUP, and cells on paths under
 # ECO_SETUP_MARGIN at the slow corner take their SLVT flavour. The flavours
-# of a cell share one layout, so no wire changes. The result is
+# of a cell share one layout, so no wire changes. eco_apply.tcl then writes
 # 5_route.odb, from which the finishing stage starts.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
+set original_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set original_masters [$inst getName] [[$inst getMaster] getName]
+}
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set report [open $::env(ECO_REPORT) w]
@@ -69,7 +73,7 @@ eco_figures before
 # Cells on paths under the hold margin at the fast corner take a slower
 # flavour (SLVT to LVT, LVT to RVT) where their setup slack allows. A first
 # version inserted delay cells and routed the touched nets again; on the
-# partition the router took the whole design and crashed after 50 minutes
+# partition the router took the whole design and crashed after 30 minutes
 # (checkConnectivity break on net re_weight[32]), so the ECO keeps every wire.
 proc ::eco_slower { inst } {
   set name [[$inst getMaster] getName]
@@ -196,4 +200,15 @@ eco_extract eco_after
 eco_figures after
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Swaps for eco_apply.tcl
+# Extraction drops the router's patches from the database in memory, so
+# this session writes no database. A fresh one applies the swaps to the
+# router's output.
+set swaps [open $::env(OBJECTS_DIR)/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [dict get $original_masters [$inst getName]] != $master } {
+    puts $swaps [list [$inst getName] $master]
+  }
+}
+close $swaps

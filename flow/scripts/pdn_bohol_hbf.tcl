@@ -34,7 +34,7 @@ add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.096} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {0.4} -pitch {21.6} -offset {4.0}
+add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {0.4} -pitch {10.8} -offset {4.0}
 add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {0.4} -pitch {35.0} -offset {8.0}
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
@@ -45,9 +45,12 @@ add_pdn_connect -grid {core} -layers {M7 M8}
 add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}
 
 # Partitions: M7 straps over each one land on its M6 pins and carry the
-# M8 mesh down to them
+# M8 mesh down to them. At 5.4 um no point of a pin is over 2.7 um of M6
+# from a strap. With M7 at 10.8 and M8 at 21.6 um, sign-off read 3.84% of
+# drop, most of it on the M6 runs from the point where it feeds each
+# partition's current to the nearest strap (run top-s0).
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {hbf_subarray}
-add_pdn_stripe -grid {partitions} -layer {M7} -width {0.544} -spacing {0.096} -pitch {10.8} -offset {2.0}
+add_pdn_stripe -grid {partitions} -layer {M7} -width {0.544} -spacing {0.096} -pitch {5.4} -offset {2.0}
 add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078}
 add_pdn_connect -grid {partitions} -layers {M7 M8}
 
