@@ -42,4 +42,11 @@ The stage's first version stopped on its first path search after a swap
 which the swap had left dangling). Each round now reads the cells of all its
 paths before it swaps any. The stage took about 8 minutes at 6 threads, most
 of it in three extractions. The finishing stage and the views followed from
-its database, and sign-off ran on them (its record is in runs/signoff.csv).
+its database, and the whole sign-off run on them ended in SIGNOFF PASS::
+
+    SIGNOFF PASS hbf_subarray: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It read setup +5.35 ps at SS and hold +10.0 ps at FF (func and shift),
+35.2 mW, 0.42% static drop, no router or DRC violation, and gate simulation
+passed from all four starts on both netlists. Its figures are recorded in
+runs/signoff.csv.

@@ -1,0 +1,17 @@
+name,figure,value
+hbf_subarray,bench_cycles,40690
+hbf_subarray,bench_lane_msps,491.52
+hbf_subarray,bench_re_interval_cycles,2
+hbf_subarray,cell_area_um2,5046.39
+hbf_subarray,core_area_um2,9667.12
+hbf_subarray,die_area_um2,10105.7
+hbf_subarray,excepted_endpoints,213
+hbf_subarray,exceptions,9
+hbf_subarray,hold_slack_ns,0.010001
+hbf_subarray,max_delays_ns,1
+hbf_subarray,period_ns,1
+hbf_subarray,power_mw,35.1772
+hbf_subarray,setup_slack_ns,0.005346
+hbf_subarray,synth_cells,34581
+hbf_subarray,timed_endpoints,15367
+hbf_subarray,wire_length_um,135730
