@@ -186,8 +186,8 @@ is marked so.
        arrival. The insertion delay becomes a balancing requirement for
        integration, and the port registers must lie close to the mean
        arrival.
-     - not run yet: the sign-off timing check of port budgets and port
-       register skew after the clock tree
+     - partition: sign-off's clocks check passes, its port registers
+       within 24.3 ps of the mean (run hs-e2); top: in its own sign-off run
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

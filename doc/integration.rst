@@ -1,9 +1,9 @@
 Bohol-HBF integration notes
 ===========================
 
-Bohol-HBF is a hardened ASAP7 block, ``bohol_hbf``, of about 480 x 160 um
-(first-cut outline, fixed at RTL freeze) with four hardened ``hbf_subarray``
-partitions inside. The radio unit carries two instances, one per polarization.
+Bohol-HBF is a hardened ASAP7 block, ``bohol_hbf``, of 542.16 x 178.20 um
+(the outline fixed at RTL freeze) with four hardened ``hbf_subarray``
+partitions of 123.12 x 82.08 um inside. The radio unit carries two instances, one per polarization.
 The block is described in the Bohol-HBF specification, and its ports and
 registers in the Bohol-HBF interface.
 
@@ -16,15 +16,19 @@ the south edge under that partition. The register port with ``reg_clk`` and
 Hand-off views
 --------------
 
-Each level is built by ``make`` under ``build/LEVEL/``. The views below come
-from make targets of later milestones and are not built yet.
+Each level is built by ``make`` under ``build/LEVEL/``: ``make
+final-hbf_subarray views-hbf_subarray`` and ``make final-bohol_hbf`` write
+the GDS, database, netlist and SPEF to ``build/LEVEL/results/asap7/LEVEL/base/``
+(``6_final.*``), and the partition's LEF and Liberty to
+``build/hbf_subarray/views/``. ``make checks-LEVEL`` writes the skew table to
+``build/checks/LEVEL/skew_table.csv``. None of these is committed.
 
 ==========  ============================================================================
 view        content, for ``bohol_hbf`` and ``hbf_subarray``
 ==========  ============================================================================
 GDS         final layout
 LEF         abstract with pins and obstructions
-Liberty     timing model at the slow and fast corners, one corner a file
+Liberty     timing model at the slow, typical and fast corners, one corner a file
 netlist     routed Verilog netlist with scan
 SPEF        extracted parasitics for each corner
 SDC         constraints for the ``func`` and ``shift`` modes, from ``constraints/``
@@ -145,6 +149,10 @@ The flow writes each level's chain order and inversion count to
 ``build/LEVEL/scan/chains.json``, which ``scripts/scan_shift.py`` uses to
 shift a pattern through every chain of the final netlist.
 
+Outside shift mode the scan ports carry no data. They keep a budget of
+100 ps outside, with a minimum delay of 0, so that every chain end is a
+timed endpoint. In shift mode every port has 1500 ps.
+
 Power
 -----
 
@@ -154,8 +162,9 @@ the partition row along the south edge, where the eight delay-line SRAMs put
 the highest power density. Of the 3% static drop per rail, the block uses 2%
 in the top and 1% in a partition, so the chip's own drop up to the bumps comes
 on top. The SRAMs account for about 50 mW (3 mW per weight SRAM and 4 mW per
-delay-line SRAM). The power of the whole block comes from sign-off's power
-check on the workload run, which has not been run yet.
+delay-line SRAM). Sign-off's power check on the workload run gives 35.2 mW
+for a partition (run hs-e2); the whole block's figure comes from the top's
+sign-off run.
 
 Sign-off
 --------

@@ -20,48 +20,45 @@ between them. runs/hbf_subarray_routed.png shows a partition.*
 Status
 ------
 
-Nothing is signed off yet: no level has had a whole `signoff run` end in
-SIGNOFF PASS. Both levels are built at full size and routed to GDS. The
-partition's whole sign-off run (on run hs-r1, commit 42708b8) ends in
-SIGNOFF FAIL on four checks: setup, by 1.1 ps at one endpoint; gate
-simulation of the synthesized netlist from one of its random starts; a
-structure item now answered in its configuration; and the record, which only
-a complete run can write. The top routes with no router violations but misses setup on its
-scan ports and the slew limit on 72 nets (run top-c2), and was built on the
-partition's clock-tree views rather than its routed ones. Figures name the
-run that made them; runs/ holds each run's record, and signoff/pending the
-open misses.
+The partition `hbf_subarray` is signed off: its whole `signoff run` ends in
+SIGNOFF PASS (run hs-e2, commit d675636, figures in runs/signoff.csv). The
+top `bohol_hbf` is routed again on the signed-off partition's views with a
+denser power grid (run top-r2); its whole sign-off run is the next result
+and is not in yet, so the top and the block as a whole are not signed off.
+The RTL is frozen at be59723 with both outlines (doc/specification.rst, RTL
+freeze). Figures name the run that made them; runs/ holds each run's record
+and signoff/pending the open misses.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | `signoff --only bench`, both levels, d3c7353 |
+| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | sign-off bench, hs-e2, d675636 |
 | lowest lane rate | at least 491.5 MS/s | 491.52 | same |
 | RE pair to modulator port | at most 10 cycles | exactly 8 on every pair | bench `+test=workload`, d3c7353 |
-| bench runs | 12 runs under 40 s | 12 pass, 6.5 s | `signoff --only bench`, d3c7353 |
-| mutants | 26 of 30, 14 of 20 in control | partition 28/30, 19/20; top 29/30, 19/20 | CI run of d3c7353 (runs/mutants.rst) |
-| coverage | 90% of lines and branches | both levels pass | `signoff --only coverage`, cdf9056 |
-| placed setup, `core_clk` | WNS no worse than -50 ps | partition -2.0 ps, top +98.5 ps (estimate) | hs-r1, top-p2 |
-| routed setup at SS, func, partition | met | -1.1 ps at 1 of 7,564 endpoints; hold met | sign-off of hs-r1, 42708b8 |
-| routed setup at SS, top | met | -104.3 ps, all on `u_subarray3`'s scan ports; hold +0.6 ps at FF (estimate: partition by its clock-tree views) | top-c2, 42708b8 |
-| `core_clk` insertion | at most 600 ps | partition 339 ps; port to partition pins 159 to 180 ps; about 463 ps to any sink (estimate from views) | hs-r1, top-c2 |
-| `dfe_clk` insertion | at most 350 ps | 88 ps in the partition plus about 38 ps in the top | hs-r1, top-c2 |
-| skew in a partition / across the hierarchy | 80 / 100 ps | 67 ps / 88.5 ps (estimate from views; no flat run yet) | hs-r1, top-c2 |
-| hold buffers | under 8% of cell area per level | partition 3.4%, top 5.9% | hs-r1, top-c2 |
-| SLVT share of cells | at most 28% | partition 26.9% after Vt recovery, top 15.9% | hs-r1, top-c2 |
-| cells, partition | 24,000 planned, 48,000 bar | 34,333 synthesized | hs-s2 |
-| cells, top's own | 10,000 planned, 20,000 bar | 5,060 routed | top-c2 |
-| static IR drop, partition | 1% | 0.42% (2.9 mV), sign-off's ir check, supplies at its M6 pins | sign-off of hs-r1 |
-| static IR drop, top | 2% | 0.96% on VDD from the flow's own analysis, not sign-off's | top-c2 |
-| partition sign-off checks | pass | lock, placement, grid, size, design, equiv, lvs, drc, parasitics, electrical, corners, crossings, macros, routing, clocks, constrained, exceptions, sdc, bench, power, coverage, ir pass; slack, gatesim, structure and record fail | sign-off of hs-r1, 42708b8 |
+| bench runs | 12 runs under 40 s | 12 pass on RTL, and on both netlists from four starts | sign-off bench and gatesim, hs-e2 |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3%, 95% | sign-off mutants, hs-e2 |
+| coverage | 90% of lines and branches | partition passes | sign-off coverage, hs-e2 |
+| setup, partition, func and shift | WNS and TNS 0 at SS and FF | +5.35 ps at SS (func), +248 ps at FF; TNS 0 | sign-off slack, hs-e2 |
+| hold, partition | met at SS and FF | +10.0 ps at FF, +21.6 ps at SS | sign-off slack, hs-e2 |
+| setup and hold, top | met | pending: top-r2 sign-off | |
+| `core_clk` insertion | at most 600 ps | partition 303 ps; top's pins 171 to 181 ps and its registers 410 ps at SS after the tree (estimate, top-r2) | checks-hbf_subarray on hs-e2; top-r2 tree step |
+| `dfe_clk` insertion | at most 350 ps | partition 77 ps | checks-hbf_subarray on hs-e2 |
+| skew in a partition / across the hierarchy | 80 / 100 ps | 56.6 ps / pending the top's flat run | checks-hbf_subarray on hs-e2 |
+| port registers against the mean arrival | 30 ps | partition 24.3 ps | sign-off clocks, hs-e2 |
+| hold buffers | under 8% of cell area per level | partition 3.39% | checks-hbf_subarray on hs-e2 |
+| SLVT share of cells | at most 28% | partition 26.9% | checks-hbf_subarray on hs-e2 |
+| utilization of the level's own area | | partition 58.0% routed (54.4% at floorplan) | checks-hbf_subarray on hs-e2 |
+| static IR drop per rail | 1% partition, 2% top | partition 0.42%; top pending | sign-off ir, hs-e2 |
+| router DRC | none | partition 0 router violations, 0 DRC | sign-off routing and drc, hs-e2 |
+| cells | 106,000 placed instances planned | partition 39,032 placed (34,581 synthesized); top pending | sign-off, hs-e2 |
+| power | | partition 35.2 mW on the workload | sign-off power, hs-e2 |
 
-What is open: the partition's 1.1 ps setup miss (an ECO stage on the routed
-database is not written yet), the gate simulation from one random start, the
-top rebuilt on the partition's routed
-views, its scan-port budget and slew misses, the top's whole `signoff run`,
-flat timing of the hierarchy, the skew table from the routed trees,
-`make signoff` from a clean checkout, and RTL freeze. Four surviving mutants
-are argued equivalent in runs/mutants.rst rather than proved, and one more
-was proved so on a copy of its module.
+What is open: the top's whole sign-off run on top-r2, flat timing and the
+skew table across the hierarchy on its routed trees (`make checks-flat`,
+`make checks-bohol_hbf`), and `make signoff` from a clean checkout, which
+has not been run (a partition build to GDS alone takes about three hours at
+8 threads). Four surviving mutants at the top are argued equivalent in
+runs/mutants.rst rather than proved, and one more was proved so on a copy of
+its module.
 
 Layout of the repository
 ------------------------
@@ -97,7 +94,10 @@ of their inputs changes.
 | `make place-bohol_hbf` | the top through placement on the partition's views |
 | `make cts-hbf_subarray`, `route-hbf_subarray`, `final-hbf_subarray`, `views-hbf_subarray` | the partition's clock tree, routing, GDS and routed views |
 | `make signoff-hbf_subarray` | the partition's whole `signoff run` |
+| `make eco-hbf_subarray`, `eco-bohol_hbf` | the timing ECO on a routed level: Vt flavour swaps only |
 | `make cts-bohol_hbf`, `route-bohol_hbf`, `final-bohol_hbf` | the top's clock tree, routing and GDS on the routed partition |
+| `make checks-hbf_subarray`, `checks-bohol_hbf`, `checks-flat` | our own checks of the routed levels and the flat hierarchy (build/checks/) |
+| `make signoff` | every level from the sources to GDS, both sign-off runs with `--record`, and the checks |
 | `make ci` | the test command below |
 
 Test command
