@@ -30,6 +30,18 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
+# The top is synthesized on the partition's views, and every top stage
+# follows their content: the routed partition's, or with TOP_VIEWS=placed
+# the placed one's
+ifeq ($(TOP_VIEWS),placed)
+TOP_VIEWS_DIR := $(BUILD)/hbf_subarray/views_placed
+TOP_VIEWS_STAMP := $(BUILD)/hbf_subarray/stamps/abstract.done
+else
+TOP_VIEWS_DIR := $(BUILD)/hbf_subarray/views
+TOP_VIEWS_STAMP := $(BUILD)/hbf_subarray/stamps/views.done
+endif
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS_DIR)/hbf_subarray,.lef _slow.lib _typ.lib _fast.lib)
+
 # Inputs of each stage
 synth_inputs = designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc \
   flow/scripts/synth.tcl $(if $(filter bohol_hbf,$(1)),$(TOP_VIEW_FILES))
@@ -104,18 +116,9 @@ $(BUILD)/hbf_subarray/stamps/abstract.done: $(BUILD)/hbf_subarray/stamps/place.d
 	done
 	touch $@
 
-# The top is synthesized on the partition's views, and every top stage
-# follows their content: the routed partition's, or with TOP_VIEWS=placed
-# the placed one's
-ifeq ($(TOP_VIEWS),placed)
-TOP_VIEWS_DIR := $(BUILD)/hbf_subarray/views_placed
-TOP_VIEWS_STAMP := $(BUILD)/hbf_subarray/stamps/abstract.done
-else
-TOP_VIEWS_DIR := $(BUILD)/hbf_subarray/views
-TOP_VIEWS_STAMP := $(BUILD)/hbf_subarray/stamps/views.done
-endif
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS_DIR)/hbf_subarray,.lef _slow.lib _typ.lib _fast.lib)
+# The top's synthesis hash reads the views, so they come first
 $(BUILD)/bohol_hbf/stamps/synth.hash: $(TOP_VIEWS_STAMP)
+
 
 # CI checks on the globally placed partition
 .PHONY: check-placed-hbf_subarray
