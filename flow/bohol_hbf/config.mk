@@ -86,7 +86,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Clock tree and after
-export HOLD_SLACK_MARGIN = 10
+# The flow's hold at the fronthaul inputs read 10 ps better than sign-off's
+# (run top-r2), so the top repairs hold to 15 ps.
+export HOLD_SLACK_MARGIN = 15
 # The builder makes the top's register tree alone. POST_CTS_TCL adds the
 # partitions' spine, delays the register tree to their mean register
 # arrival, hangs the weight SRAMs on it at their scheduled offset, and reads
@@ -103,10 +105,12 @@ export CTS_BUF_LIST  = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 
 # ECO
-# The routed top works hold up to 5 ps at FF and setup up to 2 ps at SS
+# The routed top works hold up to 5 ps at FF and setup up to 2 ps at SS, and
+# strengthens drivers within 5% of the 320 ps slew limit
 export ECO_HOLD_MARGIN     = 5
 export ECO_HOLD_KEEP_SETUP = 20
 export ECO_SETUP_MARGIN    = 2
+export ECO_SLEW_LIMIT      = 320
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

@@ -172,13 +172,15 @@ detailed_placement
 # The builder hangs a few registers far from their leaf buffer, such as the
 # sym_commit and sym_release port registers beside each partition's pin, and
 # their clock slew reached 146 to 222 ps at SS (run top-r1 before this step,
-# 60 ps allowed at TT). The registers of a leaf net that lie over 45 um from
+# 60 ps allowed at TT). The registers of a leaf net that lie over 35 um from
 # its driver get a buffer of their own for each 40 um square they occupy,
-# fed through a chain with a buffer at least every 60 um, since one long
-# branch slowed every sink of its net (126 um gave 108 ps at SS).
-set far_limit [expr { 45 * $dbu }]
+# fed through a chain with a buffer at least every 40 um, since one long
+# branch slowed every sink of its net (126 um gave 108 ps at SS). Clock gates
+# keep their place in the tree: moved behind such a chain, the ingress gate
+# clocked the fronthaul port registers 50 ps after the mean (run top-r2).
+set far_limit [expr { 35 * $dbu }]
 set square [expr { 40 * $dbu }]
-set hop [expr { 60 * $dbu }]
+set hop [expr { 40 * $dbu }]
 set far_count 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
@@ -191,7 +193,8 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] found driver_x driver_y
   set groups [dict create]
   foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] } {
+    set master [[$iterm getInst] getMaster]
+    if { ![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]] } {
       continue
     }
     lassign [$iterm getAvgXY] found x y

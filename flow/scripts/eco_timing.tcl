@@ -159,8 +159,11 @@ for { set round 1 } { $round <= 4 } { incr round } {
 eco_note "hold: $hold_swaps cells to a slower flavour"
 eco_figures "after hold"
 
-# Setup
-# The flavours of a cell share one layout, so a swap changes no wire.
+# Slew
+# Where ECO_SLEW_LIMIT is set, the driver of each net with a pin within 5%
+# of it at the slow corner takes its SLVT flavour, which drives harder.
+# Detours of the router gave the top 2 pins over the 320 ps limit (run
+# top-r2) after repair had kept 30% in hand.
 proc ::eco_slvt { inst } {
   set name [[$inst getMaster] getName]
   if { ![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} other] } {
@@ -174,6 +177,36 @@ proc ::eco_slvt { inst } {
   return 1
 }
 
+if { [env_var_exists_and_non_empty ECO_SLEW_LIMIT] } {
+  set slew_bound [expr { 0.95 * $::env(ECO_SLEW_LIMIT) }]
+  set slew_swaps 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    set driver "NULL"
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { $pin != "" } {
+        set slew [get_property $pin slew_max]
+        if { [string is double -strict $slew] } {
+          set worst [expr { max($worst, $slew) }]
+        }
+      }
+    }
+    if { $driver != "NULL" && $worst > $slew_bound && ![[$driver getMaster] isBlock] && [eco_slvt $driver] } {
+      incr slew_swaps
+    }
+  }
+  eco_note "slew: $slew_swaps drivers to SLVT"
+}
+
+# Setup
+# The flavours of a cell share one layout, so a swap changes no wire.
 set swapped 0
 for { set round 1 } { $round <= 20 } { incr round } {
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
