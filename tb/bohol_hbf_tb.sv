@@ -1179,6 +1179,10 @@ module bohol_hbf_tb;
     for (int lane = 0; lane < LANES; lane++)
       dfe_rst_n[lane] = 0;
     #200.3;
+    // The design's own assertions count from here, once every domain's
+    // reset has reached its registers. Before that, a start from random
+    // register values is no fault.
+    $asserton;
     core_rst_n = 1;
     #0.6;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2148,6 +2152,7 @@ module bohol_hbf_tb;
   // Every bench variable gets a value here, in its own process: gate-level runs start them
   // random, and Verilator folds a constant written in the test process into later reads there.
   initial begin
+    $assertoff;
     errors = 0;
     checks_on = 0;
     cycle = 0;
