@@ -24,3 +24,4 @@ hs-e1,hbf_subarray,ECO (stopped),-1.1,-1.1,5.3,,,,,,routed hold ECO to 15 ps: re
 hs-e2,hbf_subarray,GDS,5.35,0,9.03,0,,5046,39032,26.9,flavour-only ECO on hs-r1: 86 cells slower for hold and 2 to SLVT for setup; no wire changed
 top-s0,bohol_hbf,sign-off trial,47.6,,-4.3,,,675,5060,15.9,sign-off without drc on top-c2: slew 70 pins; hold -4.3 ps at FF on fh_data inputs; tied read-data bits unlisted; clock slew 11 pins; IR 3.84%
 top-r1,bohol_hbf,detailed route (stopped),0.66,0,,0,805,,,,on hs-r1 routed views; far-register clock buffers; stopped in the second router pass for the power grid change
+top-r2,bohol_hbf,GDS and sign-off,81.8,0,-5.0,0,0,716,5378,,denser top grid: IR 1.82%; sign-off FAIL on gatesim (assertions before reset), hold at fh_data inputs (ingress gate behind far buffers), 2 clock pins 60.78 ps at TT, 2 slew pins; drc 40 min clean
