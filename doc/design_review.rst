@@ -186,8 +186,9 @@ is marked so.
        arrival. The insertion delay becomes a balancing requirement for
        integration, and the port registers must lie close to the mean
        arrival.
-     - partition: sign-off's clocks check passes, its port registers
-       within 24.3 ps of the mean (run hs-e2); top: in its own sign-off run
+     - sign-off's clocks check passes at both levels: port registers within
+       24.3 ps of the mean in the partition (run hs-e2) and 42.1 ps in the
+       top (run top-r3)
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

@@ -482,10 +482,12 @@ partition and smaller in the top:
    partition  flow synthesis, ``TAPS`` = 4     34,333                  4,907
    partition  placed (run hs-p4)               35,977                  4,718
    top        placed, own cells (run top-p2)   4,258                   596
+   partition  routed (run hs-e2)               39,032                  5,046
+   top        routed, own cells (run top-r3)   5,659                   737
    =========  ===============================  ======================  ===============
 
-Four partitions and the top's own cells come to about 148,000 placed
-instances. The synthesized area includes the two register files (about
+Four partitions and the top's own cells come to 161,787 routed cells, against
+the 106,000 instances of the plan. The synthesized area includes the two register files (about
 560 um2), and the placed area counts standard cells only.
 
 RTL freeze
