@@ -183,7 +183,7 @@ $(BUILD)/hbf_subarray/stamps/route.done: $(BUILD)/hbf_subarray/stamps/grt.done
 # Timing ECO on each routed level: slower flavours where the fast corner's
 # hold is under its margin, SLVT on the slow corner's paths under theirs. It
 # reads the router's output and writes 5_route.odb, so it repeats exactly.
-eco_inputs = flow/scripts/eco_timing.tcl flow/scripts/eco_apply.tcl constraints/$(1).sdc
+eco_inputs = flow/scripts/eco_timing.tcl flow/scripts/eco_apply.tcl constraints/$(1).sdc flow/skew_schedule.csv
 $(foreach level,$(LEVELS),$(eval $(call stage_hash,$(level),eco,$(call eco_inputs,$(level)),ECO)))
 $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.hash
 	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl \

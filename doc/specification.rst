@@ -332,6 +332,20 @@ tree must match the schedule within 15 ps. No offset is placed on a register
 of a port path, because port budgets count from the mean clock arrival at the
 port registers (Bohol-HBF integration notes, Port budgets).
 
+The top's tree is built in steps (flow/scripts/cts_prepare.tcl and
+cts_repair_bohol_hbf.tcl). The tree builder clocks the top's own registers
+alone, with every macro clock pin taken off the net. A buffered spine then
+runs from the port to the four partition pins, and buffers between the port
+and the register tree delay it to the partitions' mean register arrival.
+Registers that lie over 35 um from their leaf buffer get a buffer chain of
+their own, fed from the leaf net or from a net above it, whichever ends the
+chain nearest the leaf buffer's own arrival, so that the chain takes the
+place of part of the tree rather than adding to it. Each weight SRAM is
+clocked from a tap on the register tree through a buffer beside its pin,
+chosen among the sizes and flavours of the clock buffers for the arrival
+nearest its scheduled offset; after routing, the timing ECO sets the
+flavours of those two buffers again from the extracted arrivals.
+
 Partition ports
 ---------------
 

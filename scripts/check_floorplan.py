@@ -217,7 +217,7 @@ def check_pins(level, block):
 
 
 def source_of(net):
-    """Driver of a net behind buffers and inverters: (instance or None, port or None)."""
+    """Driver of a net behind buffers, hold delay cells (HB*) and inverters: (instance or None, port or None)."""
     for _ in range(64):
         if net is None:
             return None, None
@@ -228,7 +228,7 @@ def source_of(net):
         if not drivers:
             return None, None
         inst = drivers[0].getInst()
-        if not re.match(r"(BUF|INV)", inst.getMaster().getName()):
+        if not re.match(r"(BUF|HB\d|INV)", inst.getMaster().getName()):
             return inst, None
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
         net = inputs[0].getNet()

@@ -87,6 +87,17 @@ proc ::slow_arrival { pin_name clock } {
   return [sta::time_sta_ui [dict get $times $clock slow]]
 }
 
+# The same for the one clock that reaches the pin, whichever it is
+proc ::any_slow_arrival { pin_name } {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { [dict size $times] != 1 } {
+    utl::error FLW 949 "cts_repair: $pin_name has [dict size $times] clocks"
+  }
+  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] slow]]
+}
+
 # Constraints with the tree built
 # Port budgets now count from the mean register arrival. SDC_FILE is gone
 # by this stage, so the flow passes the level's SDC as LEVEL_SDC.
@@ -178,10 +189,77 @@ detailed_placement
 # branch slowed every sink of its net (126 um gave 108 ps at SS). Clock gates
 # keep their place in the tree: moved behind such a chain, the ingress gate
 # clocked the fronthaul port registers 50 ps after the mean (run top-r2).
+# A chain fed from the leaf net adds its own delay to the leaf's, which put
+# these registers up to 99 ps after the mean (run top-r3). So each chain is
+# tried from the leaf net and from each buffered net above it, beginning
+# beside that net's driver, and the feed whose chain ends nearest the leaf
+# driver's own arrival is kept.
 set far_limit [expr { 35 * $dbu }]
 set square [expr { 40 * $dbu }]
 set hop [expr { 40 * $dbu }]
-set far_count 0
+
+# Buffers from (start_x, start_y) to the group's centre, the first beside
+# the start when tap is set; returns the last net and the buffers' names
+proc ::far_chain { prefix feed start_x start_y tap center_x center_y members } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set hop [expr { 40 * $dbu }]
+  set names {}
+  if { $tap } {
+    set start_x [expr { $start_x + 2 * $dbu }]
+    set feed [clock_buffer ${prefix}_tap $start_x $start_y $feed]
+    lappend names ${prefix}_tap
+  }
+  set hops [expr { max(1, int(ceil((abs($center_x - $start_x) + abs($center_y - $start_y)) / double($hop)))) }]
+  for { set step 1 } { $step < $hops } { incr step } {
+    set feed [clock_buffer ${prefix}_$step \
+      [expr { $start_x + ($center_x - $start_x) * $step / $hops }] \
+      [expr { $start_y + ($center_y - $start_y) * $step / $hops }] $feed]
+    lappend names ${prefix}_$step
+  }
+  set leaf [clock_buffer $prefix $center_x $center_y $feed]
+  lappend names $prefix
+  foreach iterm $members {
+    $iterm connect $leaf
+  }
+  return [list $leaf $names]
+}
+
+proc ::remove_chain { names members net } {
+  set block [ord::get_db_block]
+  foreach iterm $members {
+    $iterm connect $net
+  }
+  foreach name $names {
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy [$block findNet [string map {clkbuf clknet} $name]]
+  }
+}
+
+proc ::pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A new buffer of master on input_net that drives the loads through a new
+# net of its own; returns the buffer
+proc ::buffer_loads { master name input_net net_name loads } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  foreach buffer_pin [$buffer getITerms] {
+    if { [$buffer_pin isInputSignal] } {
+      $buffer_pin connect $input_net
+    } elseif { [$buffer_pin isOutputSignal] } {
+      $buffer_pin connect $net
+    }
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+  return $buffer
+}
+
+# Far groups first, before any chain changes the nets
+set far_groups {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -203,32 +281,56 @@ foreach net [$block getNets] {
     }
   }
   dict for {key members} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
-    }
-    set count [llength $members]
-    set center_x [expr { $sum_x / $count }]
-    set center_y [expr { $sum_y / $count }]
-    set hops [expr { int(ceil((abs($center_x - $driver_x) + abs($center_y - $driver_y)) / double($hop))) }]
-    set feed $net
-    for { set step 1 } { $step < $hops } { incr step } {
-      set feed [clock_buffer clkbuf_far_${far_count}_$step \
-        [expr { $driver_x + ($center_x - $driver_x) * $step / $hops }] \
-        [expr { $driver_y + ($center_y - $driver_y) * $step / $hops }] $feed]
-    }
-    set leaf [clock_buffer clkbuf_far_$far_count $center_x $center_y $feed]
-    foreach iterm $members {
-      $iterm connect $leaf
-    }
-    incr far_count
+    lappend far_groups [list $net $members]
   }
 }
+
+set far_count 0
+foreach group $far_groups {
+  lassign $group net members
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set count [llength $members]
+  set center_x [expr { $sum_x / $count }]
+  set center_y [expr { $sum_y / $count }]
+  set leaf_driver [net_driver $net]
+  set best "NULL"
+  foreach candidate [nets_above $net] {
+    set driver [net_driver $candidate]
+    if { $driver == "NULL" || [$driver getInst] == "NULL" } {
+      break
+    }
+    lassign [$driver getAvgXY] found start_x start_y
+    set tap [expr { $candidate != $net }]
+    lassign [far_chain clkbuf_try_far $candidate $start_x $start_y $tap $center_x $center_y $members] leaf names
+    estimate_parasitics -placement
+    set arrival [any_slow_arrival clkbuf_try_far/Y]
+    set target [any_slow_arrival [pin_name $leaf_driver]]
+    remove_chain $names $members $net
+    set error [expr { abs($arrival - $target) }]
+    if { $best == "NULL" || $error < [lindex $best 0] } {
+      set best [list $error $candidate $start_x $start_y $tap $arrival $target]
+    }
+    if { $arrival <= $target } {
+      break
+    }
+  }
+  if { $best == "NULL" } {
+    continue
+  }
+  lassign $best error candidate start_x start_y tap arrival target
+  far_chain clkbuf_far_$far_count $candidate $start_x $start_y $tap $center_x $center_y $members
+  utl::info FLW 959 [format "cts_repair: %d far registers of %s from %s, chain end at %.1f ps, leaf driver at %.1f" \
+    $count [$net getName] [$candidate getName] $arrival $target]
+  incr far_count
+}
 detailed_placement
-utl::info FLW 958 "cts_repair: $far_count buffers for registers far from their leaf buffer"
+utl::info FLW 958 "cts_repair: $far_count buffer chains for registers far from their leaf buffer"
 estimate_parasitics -placement
 
 # Partitions' mean register arrival
@@ -315,6 +417,10 @@ foreach line [split [read $schedule] "\n"] {
 close $schedule
 
 # Weight SRAM clocks
+# The buffer beside each SRAM is tried in each size of CTS_BUF_LIST, in
+# its LVT and its RVT flavour, for a finer step than two sizes give (the
+# SRAMs came out 8 to 12 ps off their target in run top-r3).
+set sram_masters [concat $::env(CTS_BUF_LIST) [lmap name $::env(CTS_BUF_LIST) { string map {_75t_L _75t_R} $name }]]
 # Each SRAM gets a buffer beside its clock pin, at the top corner on the
 # side that faces the logic, fed by a tap buffer on a register tree net.
 # The tap moves up the tree from the nearest leaf, one level at a time, and
@@ -400,7 +506,7 @@ foreach entry $::macro_clock_pins {
     }
     $tap setLocation [expr { $driver_x + 2 * $dbu }] [expr { max($driver_y - 2 * $dbu, [[$block getCoreArea] yMin]) }]
     set earliest 1e30
-    foreach master_name $::env(CTS_BUF_LIST) {
+    foreach master_name $sram_masters {
       $buffer swapMaster [[ord::get_db] findMaster $master_name]
       estimate_parasitics -placement
       set arrival [slow_arrival $pin_name core_clk]
@@ -433,29 +539,87 @@ foreach port [get_ports dfe_clk*] {
   set port_name [get_name $port]
   set port_net [$block findNet $port_name]
   set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
-  set buffer [odb::dbInst_create $block $port_master clkbuf_port_$port_name]
-  set net [odb::dbNet_create $block clknet_port_$port_name]
-  $net setSigType CLOCK
-  set loads [$port_net getITerms]
-  foreach buffer_pin [$buffer getITerms] {
-    if { [$buffer_pin isInputSignal] } {
-      $buffer_pin connect $port_net
-    } elseif { [$buffer_pin isOutputSignal] } {
-      $buffer_pin connect $net
-    }
-  }
-  foreach load $loads {
-    $load connect $net
-  }
+  set buffer [buffer_loads $port_master clkbuf_port_$port_name $port_net clknet_port_$port_name [$port_net getITerms]]
+  [$block findNet clknet_port_$port_name] setSigType CLOCK
   $buffer setLocation \
     [expr { max([$core xMin] + $margin, min([$core xMax] - $margin, [$pin_box xCenter])) }] \
     [expr { max([$core yMin] + $margin, min([$core yMax] - $margin, [$pin_box yCenter])) }]
   $buffer setPlacementStatus PLACED
 }
 
+# Partition outputs
+# A partition's output drives its net through the view's output arc, and
+# the top cannot strengthen that driver. cfg_rdata[115] ran 128 um from
+# u_subarray3's pin to the register bus and its slew reached 329.7 ps
+# against 320 at SS (run top-r3). Every partition output net whose farthest
+# load lies over 50 um from the pin gets a buffer beside the pin, stronger
+# beyond 100 um; 60 nets in run top-r3's placement.
+set output_count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "hbf_subarray" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+         || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set loads {}
+    set farthest 0
+    foreach load [$net getITerms] {
+      if { $load == $iterm } {
+        continue
+      }
+      lappend loads $load
+      lassign [$load getAvgXY] found x y
+      set farthest [expr { max($farthest, abs($x - $pin_x) + abs($y - $pin_y)) }]
+    }
+    if { $farthest <= 50 * $dbu } {
+      continue
+    }
+    set master_name [expr { $farthest > 100 * $dbu ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L" }]
+    set master [[ord::get_db] findMaster $master_name]
+    set buffer [buffer_loads $master "partition_out_buf_$output_count" $net "partition_out_net_$output_count" $loads]
+    # Beside the pin, just outside the partition's edge that holds it
+    set gap [expr { 1 * $dbu }]
+    set x $pin_x
+    set y $pin_y
+    set edges [list [expr { $pin_x - [$box xMin] }] left [expr { [$box xMax] - $pin_x }] right \
+                    [expr { $pin_y - [$box yMin] }] bottom [expr { [$box yMax] - $pin_y }] top]
+    set side [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+    switch $side {
+      left { set x [expr { [$box xMin] - $gap - [$master getWidth] }] }
+      right { set x [expr { [$box xMax] + $gap }] }
+      bottom { set y [expr { [$box yMin] - $gap - [$master getHeight] }] }
+      top { set y [expr { [$box yMax] + $gap }] }
+    }
+    $buffer setLocation [expr { max([$core xMin], min([$core xMax] - [$master getWidth], int($x))) }] \
+      [expr { max([$core yMin], min([$core yMax] - [$master getHeight], int($y))) }]
+    $buffer setPlacementStatus PLACED
+    incr output_count
+  }
+}
+detailed_placement
+utl::info FLW 948 "cts_repair: $output_count partition output nets buffered beside their pin"
+
 # Setup and hold repair
+# The kit's hold buffers (HB1xp67 to HB4xp67) give more delay for their
+# area than the smallest buffer, which repair uses otherwise: hold repair to
+# 15 ps took 966 buffers, 9.56% of the top's cell area, in run top-r3. The
+# platform keeps them from synthesis and placement, and only this repair
+# may use them.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 estimate_parasitics -placement
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+# Repair picks the one buffer with the most delay for its area, HB4xp67,
+# and stops at endpoints where that much delay would break setup (hold 1.3
+# ps at u_subarray0/mod_re_ready with 357 of them). A second pass without
+# the hold buffers finishes those with the smaller delay of a plain buffer.
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
 check_placement -verbose

@@ -58,6 +58,15 @@ proc ::eco_count { delay corner limit } {
              -group_path_count 100000 -endpoint_path_count 1]
 }
 
+proc ::net_driver_iterm { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  utl::error FLW 961 "eco: net [$net getName] has no driving cell"
+}
+
 proc ::eco_figures { label } {
   upvar #0 hold_margin hold_margin setup_margin setup_margin
   eco_note [format "%s: setup %.2f ps at slow (%d endpoints under %.0f ps), hold %.2f ps at fast (%d under %.0f ps), %d instances" \
@@ -68,6 +77,108 @@ proc ::eco_figures { label } {
 
 eco_extract eco_before
 eco_figures before
+
+# Scheduled clock offsets
+# Each macro on this level's rows of SKEW_SCHEDULE is clocked through a
+# buffer beside its clock pin and a tap buffer on the register tree
+# (cts_repair_bohol_hbf.tcl), sized against placement estimates. Routing
+# moved them: the weight SRAMs ended 52.4 to 81.5 ps early against the
+# planned 60 (run top-r3). Here the two buffers of each macro take the
+# flavours (SLVT, LVT, RVT) whose offset from the mean arrival of the
+# level's unscheduled registers at the slow corner comes nearest the plan.
+proc ::eco_schedule_rows {} {
+  set rows {}
+  if { ![env_var_exists_and_non_empty SKEW_SCHEDULE] } {
+    return $rows
+  }
+  set stream [open $::env(SKEW_SCHEDULE)]
+  foreach line [split [read $stream] "\n"] {
+    lassign [split $line ,] level pattern direction offset
+    if { $level == $::env(DESIGN_NAME) } {
+      lappend rows [list $pattern [expr { $direction == "early" ? -$offset : $offset }]]
+    }
+  }
+  close $stream
+  return $rows
+}
+
+proc ::eco_register_mean { scheduled } {
+  set arrivals {}
+  foreach cell [all_registers -cells -clock core_clk] {
+    set ref_name [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if { [string match ICG* $ref_name] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
+      continue
+    }
+    if { [lsearch -exact $scheduled $name] >= 0 } {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if { [get_property $pin is_clock] } {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+proc ::eco_flavours { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour] } {
+    return [list [$inst getMaster]]
+  }
+  return [lmap suffix {SL L R} { [ord::get_db] findMaster $stem$suffix }]
+}
+
+set schedule_rows [eco_schedule_rows]
+set scheduled_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach row $schedule_rows {
+    if { ![string match [lindex $row 0] [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+        lappend scheduled_pins [list $iterm [lindex $row 1]]
+      }
+    }
+  }
+}
+if { [llength $scheduled_pins] > 0 } {
+  set scheduled_names [lsort -unique [lmap entry $scheduled_pins { [[lindex $entry 0] getInst] getName }]]
+  set mean [eco_register_mean $scheduled_names]
+  foreach entry $scheduled_pins {
+    lassign $entry iterm planned
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set buffer [[net_driver_iterm [$iterm getNet]] getInst]
+    set tap "NULL"
+    foreach buffer_pin [$buffer getITerms] {
+      if { [$buffer_pin isInputSignal] && [$buffer_pin getNet] != "NULL" } {
+        set tap [[net_driver_iterm [$buffer_pin getNet]] getInst]
+      }
+    }
+    set before [expr { [get_property [get_pins $pin_name] arrival_max_rise] - $mean }]
+    set best {}
+    foreach tap_master [eco_flavours $tap] {
+      $tap swapMaster $tap_master
+      foreach buffer_master [eco_flavours $buffer] {
+        $buffer swapMaster $buffer_master
+        set offset [expr { [get_property [get_pins $pin_name] arrival_max_rise] - $mean }]
+        if { $best == {} || abs($offset - $planned) < [lindex $best 0] } {
+          set best [list [expr { abs($offset - $planned) }] $tap_master $buffer_master $offset]
+        }
+      }
+    }
+    lassign $best error tap_master buffer_master offset
+    $tap swapMaster $tap_master
+    $buffer swapMaster $buffer_master
+    eco_note [format "schedule: %s %.1f ps from the register mean, planned %.1f; %s and %s give %.1f" \
+      $pin_name $before $planned [$tap_master getName] [$buffer_master getName] $offset]
+  }
+}
 
 # Hold
 # Cells on paths under the hold margin at the fast corner take a slower
