@@ -209,6 +209,16 @@ $(BUILD)/hbf_subarray/stamps/views.done: $(BUILD)/hbf_subarray/stamps/final.done
 	done
 	touch $@
 
+# The routed partition's mean register arrival at the slow corner, which
+# the top's tree is balanced to
+$(eval $(call stage_hash,hbf_subarray,arrival,flow/scripts/write_arrival.tcl,Views))
+$(BUILD)/hbf_subarray/stamps/arrival.done: $(BUILD)/hbf_subarray/stamps/final.done \
+    $(BUILD)/hbf_subarray/stamps/arrival.hash
+	$(call orfs,hbf_subarray,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_arrival.tcl \
+	  RUN_LOG_NAME_STEM=write_arrival_slow CORNERS=slow VIEW_SOURCE=6_final \
+	  VIEW_SPEF=$(call results,hbf_subarray)/6_final.spef VIEW_DIR=$(BUILD)/hbf_subarray/views
+	touch $@
+
 # Insertion delay, skew and the skew table at the slow corner: estimated
 # after the tree, extracted once routed
 clock_tree_report = $(call orfs,hbf_subarray,$(NUM_CORES)) run \
@@ -260,7 +270,8 @@ $(eval $(call stage_hash,bohol_hbf,final,flow/scripts/final_prepare.tcl,Finishin
 # Clock tree of the top's registers, then the partitions' spine, the weight
 # SRAMs, the DFE clock buffers and the repair in its POST_CTS_TCL
 $(BUILD)/bohol_hbf/stamps/cts.done: $(BUILD)/bohol_hbf/stamps/place.done \
-    $(BUILD)/bohol_hbf/stamps/cts.hash $(BUILD)/hbf_subarray/stamps/views.done
+    $(BUILD)/bohol_hbf/stamps/cts.hash $(BUILD)/hbf_subarray/stamps/views.done \
+    $(BUILD)/hbf_subarray/stamps/arrival.done
 	$(call orfs,bohol_hbf,$(NUM_CORES)) do-4_1_cts do-4_cts
 	touch $@
 

@@ -104,26 +104,25 @@ is marked so.
      - serious
      - No offset on the capture registers, early offsets on the accumulator
        and address registers, and about 220 ps of tree in each level.
-     - partition tree 303 ps (run hs-r1), top spine 159 to 180 ps to the
-       partition pins (run top-c2), about 463 ps in all as an estimate from
-       the partition's views; the flat check is not run yet
+     - partition tree 303.4 ps (run hs-e2); through the hierarchy 498.4 ps
+       at SS, flat (run top-r5, make checks-flat)
    * - DR-11
      - Hold buffers at the 444 weight SRAM inputs (50 ps hold, about five
        buffers an input) took about 13.5% of the top's cell area against
        8%.
      - serious
      - The weight SRAM clocks run about 60 ps early as a scheduled offset.
-     - hold buffers 5.9% of the top's cell area with the SRAMs 43 to 70 ps
-       early (run top-c2, scripts/cell_mix.py); the skew table from the
-       routed tree is not run yet
+     - weight SRAMs -68.5 to -58.3 ps against the top's registers, hold
+       buffers 4.71% of the top's cell area (run top-r5, make
+       checks-bohol_hbf)
    * - DR-12
      - With bumps 50 um apart and one source point a bump, the top's drop
        over the partition row came to 2.4% to 5% against its 2%.
      - serious
      - Each rail's bumps about 35 um apart over the row, modelled as points
        across each pad, and the drop derived from the row's power density.
-     - partition 0.42% in its sign-off run (hs-r1); the top's sign-off run
-       with the bump sources is not run yet
+     - partition 0.42% (run hs-e2), top 1.82% on VDD and 1.64% on VSS
+       (run top-r5), both in their sign-off runs
    * - DR-13
      - At 0.12 um2 a cell the partition outline was about 20% small, since
        every flop is a 0.36 um2 scan flop and no cell is under 0.087 um2.
@@ -187,8 +186,8 @@ is marked so.
        integration, and the port registers must lie close to the mean
        arrival.
      - sign-off's clocks check passes at both levels: port registers within
-       24.3 ps of the mean in the partition (run hs-e2) and 42.1 ps in the
-       top (run top-r3)
+       24.3 ps of the mean in the partition (run hs-e2) and 39.0 ps in the
+       top (run top-r5)
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

@@ -336,15 +336,22 @@ The top's tree is built in steps (flow/scripts/cts_prepare.tcl and
 cts_repair_bohol_hbf.tcl). The tree builder clocks the top's own registers
 alone, with every macro clock pin taken off the net. A buffered spine then
 runs from the port to the four partition pins, and buffers between the port
-and the register tree delay it to the partitions' mean register arrival.
+and the register tree delay it to the partitions' mean register arrival:
+each pin's arrival plus the partition's own mean from its pin, measured on
+the routed partition as the port budgets measure it (260.1 ps at SS, run
+hs-e2). The middle of the view's earliest and latest register lies 25.7 ps
+before that mean and left the top's registers about 40 ps early (run
+top-r4).
 Registers that lie over 35 um from their leaf buffer get a buffer chain of
 their own, fed from the leaf net or from a net above it, whichever ends the
 chain nearest the leaf buffer's own arrival, so that the chain takes the
 place of part of the tree rather than adding to it. Each weight SRAM is
 clocked from a tap on the register tree through a buffer beside its pin,
 chosen among the sizes and flavours of the clock buffers for the arrival
-nearest its scheduled offset; after routing, the timing ECO sets the
-flavours of those two buffers again from the extracted arrivals.
+nearest its scheduled offset. After routing, the timing ECO first sets the
+flavours of the delay buffers so that the top's mean arrival meets the
+partitions' again, then those of each SRAM's two buffers, from the
+extracted arrivals.
 
 Partition ports
 ---------------
@@ -497,10 +504,10 @@ partition and smaller in the top:
    partition  placed (run hs-p4)               35,977                  4,718
    top        placed, own cells (run top-p2)   4,258                   596
    partition  routed (run hs-e2)               39,032                  5,046
-   top        routed, own cells (run top-r3)   5,659                   737
+   top        routed, own cells (run top-r5)   5,114                   714
    =========  ===============================  ======================  ===============
 
-Four partitions and the top's own cells come to 161,787 routed cells, against
+Four partitions and the top's own cells come to 161,242 routed cells, against
 the 106,000 instances of the plan. The synthesized area includes the two register files (about
 560 um2), and the placed area counts standard cells only.
 

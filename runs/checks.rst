@@ -37,5 +37,5 @@ input or against a limit below its measured value, with these results:
        routes to M6``
 
 The first four ran on the databases of runs hs-r1 and top-c2 while the
-checks were brought up; the clock tree report's failure is a real miss of
-run top-r3 and stands in signoff/pending.
+checks were brought up; the clock tree report's failure was a real miss of
+run top-r3, mended in run top-r4.

@@ -96,7 +96,10 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL   = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL  = $(FLOW_SCRIPTS)/cts_repair_bohol_hbf.tcl
-export PARTITION_SLOW_LIB = $(PARTITION)_slow.lib
+# The routed partition's mean register arrival from its clock pin at the
+# slow corner (flow/scripts/write_arrival.tcl), which the register tree is
+# balanced to, after the tree and again in the ECO
+export PARTITION_ARRIVAL = $(PROJECT_ROOT)/build/hbf_subarray/views/hbf_subarray_slow.arrival
 export LEVEL_SDC     = $(SDC_FILE)
 export SKEW_SCHEDULE = $(PROJECT_ROOT)/flow/skew_schedule.csv
 export CTS_BUF_LIST  = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

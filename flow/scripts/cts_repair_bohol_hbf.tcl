@@ -334,27 +334,27 @@ utl::info FLW 958 "cts_repair: $far_count buffer chains for registers far from t
 estimate_parasitics -placement
 
 # Partitions' mean register arrival
-# The partition's view gives the latency from its pin to its earliest and
-# latest register (min_clock_tree_path and max_clock_tree_path), and their
-# middle stands for the mean.
-set view [open $::env(PARTITION_SLOW_LIB)]
-set text [read $view]
-close $view
-set text [string range $text [string first {pin("core_clk")} $text] end]
-foreach {side pattern} {
-  earliest {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
-  latest {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
-} {
-  if { ![regexp $pattern $text -> $side] } {
-    utl::error FLW 956 "cts_repair: no clock tree path for core_clk in $::env(PARTITION_SLOW_LIB)"
+# The partition's mean register arrival from its clock port comes from its
+# routed database (flow/scripts/write_arrival.tcl), the mean that the port
+# budgets use. The middle of the view's earliest and latest register,
+# used before, lay 25.7 ps before it and put the top's registers about 40
+# ps before the partitions' (run top-r4).
+proc ::partition_arrival {} {
+  set stream [open $::env(PARTITION_ARRIVAL)]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {core_clk\s+([0-9.]+)} $text -> value] } {
+    utl::error FLW 956 "cts_repair: no core_clk arrival in $::env(PARTITION_ARRIVAL)"
   }
+  return $value
 }
-proc ::partition_mean { pins earliest latest } {
+set partition_register_arrival [partition_arrival]
+proc ::partition_mean { pins inside } {
   set arrivals {}
   foreach iterm $pins {
     lappend arrivals [slow_arrival "[[$iterm getInst] getName]/core_clk" core_clk]
   }
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + ($earliest + $latest) / 2 }]
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside }]
   return [list $mean $arrivals]
 }
 
@@ -374,7 +374,7 @@ set delay_net $root_net
 set delay_count 0
 set step 0
 while { 1 } {
-  lassign [partition_mean $partition_pins $earliest $latest] partition_mean pin_arrivals
+  lassign [partition_mean $partition_pins $partition_register_arrival] partition_mean pin_arrivals
   set register_mean [mean_clock_arrival core_clk slow]
   if { $register_mean >= $partition_mean - $step / 2 || $delay_count >= 20 } {
     break
@@ -389,8 +389,8 @@ while { 1 } {
   estimate_parasitics -placement
   set step [expr { [mean_clock_arrival core_clk slow] - $register_mean }]
 }
-utl::info FLW 957 [format "cts_repair: partitions' pins at %s ps, their registers at %.1f ps mean (view %.1f to %.1f); %d delay buffers put the top's at %.1f" \
-  [join [lmap value $pin_arrivals { format %.1f $value }] ", "] $partition_mean $earliest $latest $delay_count $register_mean]
+utl::info FLW 957 [format "cts_repair: partitions' pins at %s ps, their registers at %.1f ps mean (%.1f from the pin); %d delay buffers put the top's at %.1f" \
+  [join [lmap value $pin_arrivals { format %.1f $value }] ", "] $partition_mean $partition_register_arrival $delay_count $register_mean]
 
 # Scheduled offsets
 # Every row of this level must match a weight SRAM, since those are the only

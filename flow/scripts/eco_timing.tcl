@@ -78,6 +78,92 @@ proc ::eco_figures { label } {
 eco_extract eco_before
 eco_figures before
 
+# Register tree delay
+# cts_repair_bohol_hbf.tcl delays the top's register tree by a chain of
+# buffers (clkbuf_tree_delay_*) until its mean register arrival meets the
+# partitions', on placement estimates. Routed, the top's registers came out
+# 20 ps earlier than estimated (run top-r4). Here the chain's buffers take a
+# slower or a faster flavour, one at a time, while that brings the top's
+# mean arrival at the slow corner nearer the partitions' (each partition
+# pin's arrival plus PARTITION_ARRIVAL, the partition's own mean).
+proc ::eco_mid_arrival { pin_name } {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $times core_clk slow]]
+}
+
+proc ::eco_tree_error { partition_pins inside } {
+  set arrivals [lmap pin_name $partition_pins { eco_mid_arrival $pin_name }]
+  set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside }]
+  return [list [expr { [mean_clock_arrival core_clk slow] - $target }] $target]
+}
+
+# The next flavour of a cell towards slower (1) or faster (-1), or NULL
+proc ::eco_step_flavour { inst direction } {
+  set order {SL L R}
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour] } {
+    return "NULL"
+  }
+  set index [expr { [lsearch -exact $order $flavour] + $direction }]
+  if { $index < 0 || $index >= [llength $order] } {
+    return "NULL"
+  }
+  return [[ord::get_db] findMaster $stem[lindex $order $index]]
+}
+
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_tree_delay_* [$inst getName]] } {
+    lappend delay_buffers [$inst getName]
+  }
+}
+set delay_buffers [lsort -dictionary $delay_buffers]
+if { [env_var_exists_and_non_empty PARTITION_ARRIVAL] && [llength $delay_buffers] > 0 } {
+  set stream [open $::env(PARTITION_ARRIVAL)]
+  if { ![regexp {core_clk\s+([0-9.]+)} [read $stream] -> inside] } {
+    utl::error FLW 962 "eco: no core_clk arrival in $::env(PARTITION_ARRIVAL)"
+  }
+  close $stream
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "hbf_subarray" } {
+      lappend partition_pins "[$inst getName]/core_clk"
+    }
+  }
+  lassign [eco_tree_error $partition_pins $inside] error target
+  set first_error $error
+  set tree_swaps 0
+  while { 1 } {
+    set direction [expr { $error < 0 ? 1 : -1 }]
+    set moved 0
+    foreach name $delay_buffers {
+      set inst [$block findInst $name]
+      set next [eco_step_flavour $inst $direction]
+      if { $next == "NULL" } {
+        continue
+      }
+      set previous [$inst getMaster]
+      $inst swapMaster $next
+      lassign [eco_tree_error $partition_pins $inside] new_error target
+      if { abs($new_error) < abs($error) } {
+        set error $new_error
+        incr tree_swaps
+        set moved 1
+      } else {
+        $inst swapMaster $previous
+      }
+      break
+    }
+    if { !$moved } {
+      break
+    }
+  }
+  eco_note [format "tree: top registers %.1f ps from the partitions' mean of %.1f ps; %d delay buffer flavour steps leave %.1f" \
+    $first_error $target $tree_swaps $error]
+}
+
 # Scheduled clock offsets
 # Each macro on this level's rows of SKEW_SCHEDULE is clocked through a
 # buffer beside its clock pin and a tap buffer on the register tree
