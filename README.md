@@ -33,7 +33,9 @@ the hierarchy is 100.4 ps against 100, and the weight SRAM clocks read
 hierarchy's mean arrival (against the top's own registers, as the level's
 report measures them, -68.5 to -58.3 ps, within the 15 ps allowed).
 `make signoff` ran once from a clean checkout, at commit 7e1b479, before the
-top changes of runs top-r4 and top-r5 (runs/make-signoff.rst). The RTL is
+top changes of runs top-r4 and top-r5: in 4 h 46 min at 8 threads it
+rebuilt both levels and reproduced the recorded figures of runs hs-e2 and
+top-r3 exactly (runs/make-signoff.rst). The RTL is
 frozen at be59723 with both outlines (doc/specification.rst, RTL freeze).
 Figures name the run that made them; runs/ holds each run's record.
 
