@@ -104,17 +104,18 @@ is marked so.
      - serious
      - No offset on the capture registers, early offsets on the accumulator
        and address registers, and about 220 ps of tree in each level.
-     - partition tree 303.4 ps (run hs-e2); through the hierarchy 498.4 ps
-       at SS, flat (run top-r5, make checks-flat)
+     - partition tree 303.4 ps (run hs-e2); through the hierarchy 486.4 ps
+       at SS, flat (run top-r6, make checks-flat)
    * - DR-11
      - Hold buffers at the 444 weight SRAM inputs (50 ps hold, about five
        buffers an input) took about 13.5% of the top's cell area against
        8%.
      - serious
      - The weight SRAM clocks run about 60 ps early as a scheduled offset.
-     - weight SRAMs -68.5 to -58.3 ps against the top's registers, hold
-       buffers 4.71% of the top's cell area (run top-r5, make
-       checks-bohol_hbf)
+     - weight SRAMs -68.5 to -58.3 ps against the top's registers and
+       -63.2 to -53.0 ps against the hierarchy's mean, hold buffers 4.71% of
+       the top's cell area (run top-r6, make checks-bohol_hbf and
+       checks-flat)
    * - DR-12
      - With bumps 50 um apart and one source point a bump, the top's drop
        over the partition row came to 2.4% to 5% against its 2%.
@@ -122,7 +123,7 @@ is marked so.
      - Each rail's bumps about 35 um apart over the row, modelled as points
        across each pad, and the drop derived from the row's power density.
      - partition 0.42% (run hs-e2), top 1.82% on VDD and 1.64% on VSS
-       (run top-r5), both in their sign-off runs
+       (run top-r6), both in their sign-off runs
    * - DR-13
      - At 0.12 um2 a cell the partition outline was about 20% small, since
        every flop is a 0.36 um2 scan flop and no cell is under 0.087 um2.
@@ -187,7 +188,7 @@ is marked so.
        arrival.
      - sign-off's clocks check passes at both levels: port registers within
        24.3 ps of the mean in the partition (run hs-e2) and 39.0 ps in the
-       top (run top-r5)
+       top (run top-r6)
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

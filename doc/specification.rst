@@ -349,9 +349,11 @@ place of part of the tree rather than adding to it. Each weight SRAM is
 clocked from a tap on the register tree through a buffer beside its pin,
 chosen among the sizes and flavours of the clock buffers for the arrival
 nearest its scheduled offset. After routing, the timing ECO first sets the
-flavours of the delay buffers so that the top's mean arrival meets the
-partitions' again, then those of each SRAM's two buffers, from the
-extracted arrivals.
+flavours of the delay buffers so that the top's mean arrival lies 10 ps
+before the partitions' (the top's registers spread wider and later than a
+partition's, and with equal means the hierarchy's skew was 100.4 ps, run
+top-r5), then those of each SRAM's two buffers, from the extracted
+arrivals.
 
 Partition ports
 ---------------
@@ -504,7 +506,7 @@ partition and smaller in the top:
    partition  placed (run hs-p4)               35,977                  4,718
    top        placed, own cells (run top-p2)   4,258                   596
    partition  routed (run hs-e2)               39,032                  5,046
-   top        routed, own cells (run top-r5)   5,114                   714
+   top        routed, own cells (run top-r6)   5,114                   714
    =========  ===============================  ======================  ===============
 
 Four partitions and the top's own cells come to 161,242 routed cells, against

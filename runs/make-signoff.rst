@@ -28,9 +28,9 @@ partition and top gave the figures of runs hs-e2 and top-r3 exactly, and
 every own check gave the figures recorded for those runs. The chain at that
 commit therefore reproduces the committed results from the sources.
 
-The top's changes of runs top-r4 and top-r5 came after this commit. The
+The top's changes of runs top-r4 to top-r6 came after this commit. The
 chain at the current commit has not been run from a clean checkout. Its top
-steps were run one by one in runs top-r4 and top-r5. Its partition steps
+steps were run one by one in runs top-r4 to top-r6. Its partition steps
 are those of this run with two differences that were read, not run: the
 partition's ECO gained two steps that act only on a level with schedule
 rows or tree delay buffers, of which the partition has neither, and the new

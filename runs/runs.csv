@@ -29,3 +29,4 @@ top-r3,bohol_hbf,GDS and sign-off,27.3,0,7.9,0,0,737,5659,14.9,clock gates kept 
 top-r4,bohol_hbf,GDS and sign-off,21.4,0,8.1,0,0,722,5195,16.3,far chains from the nearest arrival; partition output buffers (58); HB4xp67 hold buffers 5.81%; SRAM flavour trim in the ECO; sign-off PASS; top checks pass; flat setup -32.3 ps at SS on mod1_smp_first (top registers 40 ps before the partitions')
 top-r5,bohol_hbf,GDS and sign-off,33.0,0,9.9,0,0,714,5114,16.6,register tree balanced to the partition's own mean arrival (write_arrival.tcl) and trimmed in the ECO; sign-off PASS; top checks pass (hold buffers 4.71%, skew 87.6 ps, SRAMs within 15 ps); flat timing met in every mode and corner (+7.4 ps SS, +7.8 ps FF); flat skew 100.4 ps
 make-signoff,both,clean make signoff at 7e1b479,,,,,,,,,4 h 46 min at 8 threads; partition SIGNOFF PASS, top SIGNOFF OPEN (top-r3 figures reproduced exactly); checks-bohol_hbf and checks-flat FAIL as recorded for top-r3
+top-r6,bohol_hbf,GDS and sign-off,35.6,0,9.9,0,0,714,5114,16.6,ECO sets the top's mean register arrival 10 ps before the partitions'; sign-off PASS; top checks pass; flat timing met everywhere (+7.4 ps SS, +7.1 ps FF); flat skew 88.0 ps, insertion 486.4 ps, SRAMs -63.2 to -53.0 ps (match)

@@ -10,8 +10,8 @@ bohol_hbf,exceptions,8
 bohol_hbf,hold_slack_ns,0.0099
 bohol_hbf,max_delays_ns,1
 bohol_hbf,period_ns,1
-bohol_hbf,power_mw,177.648
-bohol_hbf,setup_slack_ns,0.033018
+bohol_hbf,power_mw,177.651
+bohol_hbf,setup_slack_ns,0.03561
 bohol_hbf,synth_cells,3028
 bohol_hbf,timed_endpoints,6132
 bohol_hbf,wire_length_um,184768

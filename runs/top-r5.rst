@@ -65,4 +65,5 @@ took 357. ``core_clk`` insertion is 498.4 ps through the hierarchy, skew
 register at 498.4 ps against the partitions' earliest at about 398 ps. The
 weight SRAMs read 17 ps later against the hierarchy's mean (436.9 ps, by
 each sink's late arrival) than against the top's own registers (454.1 ps),
-which the schedule is set from. Both items stand in signoff/pending.
+which the schedule is set from. Both items were listed in signoff/pending
+and mended in run top-r6.

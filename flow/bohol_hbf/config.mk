@@ -114,6 +114,12 @@ export ECO_HOLD_MARGIN     = 5
 export ECO_HOLD_KEEP_SETUP = 20
 export ECO_SETUP_MARGIN    = 2
 export ECO_SLEW_LIMIT      = 320
+# The top's registers spread over 87.6 ps of late arrival at SS and the
+# partitions' over 56.3 ps, the top's reaching later. With the two means
+# equal, skew across the hierarchy came to 100.4 ps, the top's latest
+# register 100.4 ps after the partitions' earliest (run top-r5). The ECO
+# sets the top's mean register arrival 10 ps before the partitions'.
+export ECO_TREE_OFFSET     = -10
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

@@ -85,7 +85,8 @@ eco_figures before
 # 20 ps earlier than estimated (run top-r4). Here the chain's buffers take a
 # slower or a faster flavour, one at a time, while that brings the top's
 # mean arrival at the slow corner nearer the partitions' (each partition
-# pin's arrival plus PARTITION_ARRIVAL, the partition's own mean).
+# pin's arrival plus PARTITION_ARRIVAL, the partition's own mean), moved by
+# ECO_TREE_OFFSET (ps, negative is early).
 proc ::eco_mid_arrival { pin_name } {
   sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
@@ -95,7 +96,8 @@ proc ::eco_mid_arrival { pin_name } {
 
 proc ::eco_tree_error { partition_pins inside } {
   set arrivals [lmap pin_name $partition_pins { eco_mid_arrival $pin_name }]
-  set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside }]
+  set offset [expr { [env_var_exists_and_non_empty ECO_TREE_OFFSET] ? $::env(ECO_TREE_OFFSET) : 0 }]
+  set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside + $offset }]
   return [list [expr { [mean_clock_arrival core_clk slow] - $target }] $target]
 }
 
@@ -160,7 +162,7 @@ if { [env_var_exists_and_non_empty PARTITION_ARRIVAL] && [llength $delay_buffers
       break
     }
   }
-  eco_note [format "tree: top registers %.1f ps from the partitions' mean of %.1f ps; %d delay buffer flavour steps leave %.1f" \
+  eco_note [format "tree: top registers %.1f ps from their target of %.1f ps; %d delay buffer flavour steps leave %.1f" \
     $first_error $target $tree_swaps $error]
 }
 

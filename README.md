@@ -13,7 +13,7 @@ hardened partition `hbf_subarray`, each with two delay-line register files.
 
 ![bohol_hbf routed: four partitions in a row along the south edge, the six weight SRAMs at the north edge](runs/bohol_hbf_routed.png)
 
-*The routed top (run top-r5): the four `hbf_subarray` partitions in a row
+*The routed top (run top-r6): the four `hbf_subarray` partitions in a row
 along the south edge, the six weight SRAMs at the north edge, the top's logic
 between them. runs/hbf_subarray_routed.png shows a partition.*
 
@@ -23,53 +23,49 @@ Status
 Both levels are routed to GDS and signed off by the machine's `signoff`
 command. The partition `hbf_subarray` ends in SIGNOFF PASS, 28 checks (run
 hs-e2, sign-off at commit 6d1921f). The top `bohol_hbf` ends in SIGNOFF
-PASS, 29 checks (run top-r5, run on the flow of the commit that adds
-runs/top-r5.rst). Both runs' figures are in runs/signoff.csv. The
-project's own checks of each level pass. Flat timing of the whole hierarchy
-meets setup and hold in both modes at SS, TT and FF. Two items of the flat
-clock report stay open, listed in signoff/pending: `core_clk` skew across
-the hierarchy is 100.4 ps against 100, and the weight SRAM clocks read
--51.3 to -41.0 ps against their planned -60 when measured from the
-hierarchy's mean arrival (against the top's own registers, as the level's
-report measures them, -68.5 to -58.3 ps, within the 15 ps allowed).
-`make signoff` ran once from a clean checkout, at commit 7e1b479, before the
-top changes of runs top-r4 and top-r5: in 4 h 46 min at 8 threads it
-rebuilt both levels and reproduced the recorded figures of runs hs-e2 and
-top-r3 exactly (runs/make-signoff.rst). The RTL is
-frozen at be59723 with both outlines (doc/specification.rst, RTL freeze).
-Figures name the run that made them; runs/ holds each run's record.
+PASS, 29 checks (run top-r6, run on the flow of the commit that adds
+runs/top-r6.rst). Both runs' figures are in runs/signoff.csv. The
+project's own checks pass at each level and across the flat hierarchy:
+flat timing meets setup and hold in both modes at SS, TT and FF, and the
+clock report of the whole hierarchy meets insertion, skew and the schedule.
+signoff/pending is empty. `make signoff` ran once from a clean checkout, at
+commit 7e1b479, before the top changes of runs top-r4 to top-r6: in 4 h 46
+min at 8 threads it rebuilt both levels and reproduced the recorded figures
+of runs hs-e2 and top-r3 exactly (runs/make-signoff.rst); the chain has not
+been run from a clean checkout at the current commit. The RTL is frozen at
+be59723 with both outlines (doc/specification.rst, RTL freeze). Figures
+name the run that made them; runs/ holds each run's record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | sign-off bench, hs-e2 and top-r5 |
+| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | sign-off bench, hs-e2 and top-r6 |
 | lowest lane rate | at least 491.5 MS/s | 491.52 | same |
 | RE pair to modulator port | at most 10 cycles | exactly 8 on every pair | bench `+test=workload` |
-| bench runs | 12 runs under 40 s | 12 pass on the RTL, and on both netlists of each level from all ones and three random starts | sign-off bench and gatesim, hs-e2 and top-r5 |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95% | sign-off mutants, hs-e2 and top-r5 |
-| coverage | 90% of lines and branches | partition passes; top 98.6% of lines, 97.3% of branches | sign-off coverage, hs-e2 and top-r5 |
-| setup WNS / TNS, func, SS | met | partition +5.35 ps / 0, top +33.0 ps / 0, flat +7.4 ps / 0 | sign-off slack hs-e2 and top-r5; checks-flat |
+| bench runs | 12 runs under 40 s | 12 pass on the RTL, and on both netlists of each level from all ones and three random starts | sign-off bench and gatesim, hs-e2 and top-r6 |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95% | sign-off mutants, hs-e2 and top-r6 |
+| coverage | 90% of lines and branches | partition passes; top 98.6% of lines, 97.3% of branches | sign-off coverage, hs-e2 and top-r6 |
+| setup WNS / TNS, func, SS | met | partition +5.35 ps / 0, top +35.6 ps / 0, flat +7.4 ps / 0 | sign-off slack hs-e2 and top-r6; checks-flat on top-r6 |
 | setup, shift, SS | met | partition +626 ps, top +547.8 ps, flat +643.6 ps | same |
-| hold WNS, FF | met | partition +10.0 ps, top +9.9 ps, flat +7.8 ps (TT +15.6, SS +22.6) | same |
-| `core_clk` insertion | at most 600 ps | 498.4 ps through the hierarchy at SS; partition 303.4 ps alone | checks-flat on top-r5; checks-hbf_subarray |
+| hold WNS, FF | met | partition +10.0 ps, top +9.9 ps, flat +7.1 ps (TT +15.6, SS +23.6) | same |
+| `core_clk` insertion | at most 600 ps | 486.4 ps through the hierarchy at SS; partition 303.4 ps alone | checks-flat on top-r6; checks-hbf_subarray |
 | `dfe_clk` insertion | at most 350 ps | 102.0 ps through the hierarchy; partition 76.9 ps | same |
-| skew in a partition / across the hierarchy | 80 / 100 ps | 56.3 ps / **100.4 ps** (miss by 0.4 ps); the top's own registers 87.6 ps | checks-flat and checks-bohol_hbf on top-r5 |
-| scheduled offsets | within 120 ps, measured within 15 ps of plan | weight SRAMs -68.5 to -58.3 ps against -60 from the top's registers; **-51.3 to -41.0 ps** from the hierarchy's mean (open) | checks-bohol_hbf and checks-flat on top-r5 |
-| port registers against the mean arrival | 5% of the period (50 ps), sign-off's clocks check | partition 24.3 ps, top 39.0 ps | sign-off clocks, hs-e2 and top-r5 |
+| skew in a partition / across the hierarchy | 80 / 100 ps | 56.3 ps / 88.0 ps; the top's own registers 87.6 ps | checks-flat and checks-bohol_hbf on top-r6 |
+| scheduled offsets | within 120 ps, measured within 15 ps of plan | weight SRAMs -63.2 to -53.0 ps against -60 from the hierarchy's mean, -68.5 to -58.3 ps from the top's registers | checks-flat and checks-bohol_hbf on top-r6 |
+| port registers against the mean arrival | 5% of the period (50 ps), sign-off's clocks check | partition 24.3 ps, top 39.0 ps | sign-off clocks, hs-e2 and top-r6 |
 | clock-pin slew at TT | 60 ps | partition 31.5 ps, top 47.2 ps | sign-off clocks |
 | data slew at SS | 320 ps | partition met; top 301.0 ps | sign-off electrical |
-| hold buffers | under 8% of cell area per level | partition 3.39%, top 4.71% | checks-LEVEL |
+| hold buffers | under 8% of cell area per level | partition 3.39%, top 4.71% | checks-LEVEL on hs-e2 and top-r6 |
 | SLVT share of cells | at most 28% | partition 26.9%, top 16.6% | checks-LEVEL |
 | utilization of the level's own area | | partition 58.0%, top 47.7% (partitions counted as macros) | checks-LEVEL |
-| static IR drop per rail | 1% partition, 2% top | partition 0.42%, top 1.82% VDD and 1.64% VSS | sign-off ir, hs-e2 and top-r5 |
+| static IR drop per rail | 1% partition, 2% top | partition 0.42%, top 1.82% VDD and 1.64% VSS | sign-off ir, hs-e2 and top-r6 |
 | router DRC, deck DRC, LVS | none | 0 at both levels | sign-off routing, drc, lvs |
-| scan shift | every chain | 23 of 23 chains through the final netlists at 200 MHz | checks-bohol_hbf on top-r5 |
-| four-state reset | no unknown control output | 19 outputs known after reset, RTL and netlists | checks-bohol_hbf on top-r5 |
-| cells | 106,000 placed instances planned | 161,242 placed cells (4 x 39,032 and 5,114 of the top's own); 141,352 synthesized | cell_mix on hs-e2 and top-r5 |
-| power on the workload | | partition 35.2 mW, whole block 177.6 mW | sign-off power, hs-e2 and top-r5 |
+| scan shift | every chain | 23 of 23 chains through the final netlists at 200 MHz | checks-bohol_hbf on top-r6 |
+| four-state reset | no unknown control output | 19 outputs known after reset, RTL and netlists | checks-bohol_hbf on top-r6 |
+| cells | 106,000 placed instances planned | 161,242 placed cells (4 x 39,032 and 5,114 of the top's own); 141,352 synthesized | cell_mix on hs-e2 and top-r6 |
+| power on the workload | | partition 35.2 mW, whole block 177.7 mW | sign-off power, hs-e2 and top-r6 |
 
-What is open: the two items of the flat clock report above, and `make
-signoff` from a clean checkout at the current commit (the run at 7e1b479
-built the top before runs top-r4 and top-r5). Power and IR drop rest on the
+What is open: no sign-off item or own check. `make signoff` has not been run
+from a clean checkout at the current commit. Power and IR drop rest on the
 SRAMs' typical-only view and are estimates. Four surviving mutants are
 argued equivalent in runs/mutants.rst rather than proved, and one more was
 proved so on a copy of its module.
