@@ -110,3 +110,9 @@ max = 2.0
 [[goal]]
 figure = "bench_lane_msps"
 min = 491.5
+
+# Outline fixed at RTL freeze: 542.16 x 178.20 um die, four partitions in a
+# row along the south edge with 10 um channels, about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 96613.0

@@ -48,3 +48,9 @@ uncertainty_ns = [0.008, 0.150]
 [[goal]]
 figure = "bench_lane_msps"
 min = 491.5
+
+# Outline fixed at RTL freeze: 123.12 x 82.08 um die, from the synthesized
+# area at 54% utilization, 3:2 width to height
+[[goal]]
+figure = "die_area_um2"
+max = 10106.0
