@@ -98,7 +98,7 @@ $(BUILD)/%/stamps/place.done: $(BUILD)/%/stamps/global_place.done
 
 # Placed timing, size and Vt mix, and a picture of the placement
 $(BUILD)/%/placed_timing.rpt: $(BUILD)/%/stamps/place.done flow/scripts/report_placed.tcl \
-    flow/scripts/layout_picture.py
+    flow/scripts/layout_picture.py flow/scripts/picture_canvas.py
 	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=report_placed PLACED_STAGE=3_place REPORT_FILE=$@
 	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/layout_picture.py \
@@ -138,7 +138,7 @@ help:
 	@echo "         cts-hbf_subarray grt-hbf_subarray route-hbf_subarray final-hbf_subarray"
 	@echo "         views-hbf_subarray check-routed-hbf_subarray signoff-hbf_subarray"
 	@echo "         synth-bohol_hbf place-bohol_hbf cts-bohol_hbf grt-bohol_hbf route-bohol_hbf"
-	@echo "         final-bohol_hbf ci-flow ci"
+	@echo "         final-bohol_hbf ci-flow ci proofs"
 	@echo "variables: NUM_CORES=$(NUM_CORES)"
 
 synth-hbf_subarray: $(BUILD)/hbf_subarray/stamps/synth.done
@@ -240,9 +240,10 @@ $(BUILD)/hbf_subarray/cell_mix_final.rpt: $(BUILD)/hbf_subarray/stamps/final.don
 	$(PYTHON) scripts/cell_mix.py $(call results,hbf_subarray)/6_final.odb --level hbf_subarray > $@.new
 	mv $@.new $@
 
-$(BUILD)/hbf_subarray/routed.png: $(BUILD)/hbf_subarray/stamps/final.done flow/scripts/layout_picture.py
+$(BUILD)/hbf_subarray/routed.png: $(BUILD)/hbf_subarray/stamps/final.done flow/scripts/layout_picture.py \
+    flow/scripts/picture_canvas.py
 	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/layout_picture.py \
-	  $(call results,hbf_subarray)/6_final.odb $@ > $(BUILD)/hbf_subarray/routed_colours.txt
+	  $(call results,hbf_subarray)/6_final.odb $@ 1600 > $(BUILD)/hbf_subarray/routed_colours.txt
 
 .PHONY: cts-hbf_subarray grt-hbf_subarray route-hbf_subarray eco-hbf_subarray final-hbf_subarray views-hbf_subarray \
   check-routed-hbf_subarray signoff-hbf_subarray
@@ -290,27 +291,45 @@ $(BUILD)/bohol_hbf/stamps/final.done: $(BUILD)/bohol_hbf/stamps/eco.done \
 	$(call orfs,bohol_hbf,$(NUM_CORES)) do-finish do-gds
 	touch $@
 
-$(BUILD)/bohol_hbf/routed.png: $(BUILD)/bohol_hbf/stamps/final.done flow/scripts/layout_picture.py
+# Pictures of the routed top, 2400 pixels wide since its own logic is
+# sparse beside the partitions
+$(BUILD)/bohol_hbf/routed.png: $(BUILD)/bohol_hbf/stamps/final.done flow/scripts/layout_picture.py \
+    flow/scripts/picture_canvas.py
 	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/layout_picture.py \
-	  $(call results,bohol_hbf)/6_final.odb $@ > $(BUILD)/bohol_hbf/routed_colours.txt
+	  $(call results,bohol_hbf)/6_final.odb $@ 2400 > $(BUILD)/bohol_hbf/routed_colours.txt
+
+$(BUILD)/bohol_hbf/clock_tree.png: $(BUILD)/bohol_hbf/stamps/final.done flow/scripts/clock_tree_picture.py \
+    flow/scripts/picture_canvas.py
+	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/clock_tree_picture.py \
+	  $(call results,bohol_hbf)/6_final.odb $@ 2400 core_clk > $(BUILD)/bohol_hbf/clock_tree.txt
+
+$(BUILD)/bohol_hbf/density.png: $(BUILD)/bohol_hbf/stamps/final.done flow/scripts/density_picture.py \
+    flow/scripts/picture_canvas.py
+	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/density_picture.py \
+	  $(call results,bohol_hbf)/6_final.odb $@ 2400 > $(BUILD)/bohol_hbf/density.txt
 
 .PHONY: cts-bohol_hbf grt-bohol_hbf route-bohol_hbf eco-bohol_hbf final-bohol_hbf
 cts-bohol_hbf: $(BUILD)/bohol_hbf/stamps/cts.done
 grt-bohol_hbf: $(BUILD)/bohol_hbf/stamps/grt.done
 route-bohol_hbf: $(BUILD)/bohol_hbf/stamps/route.done
 eco-bohol_hbf: $(BUILD)/bohol_hbf/stamps/eco.done
-final-bohol_hbf: $(BUILD)/bohol_hbf/routed.png
+final-bohol_hbf: $(BUILD)/bohol_hbf/routed.png $(BUILD)/bohol_hbf/clock_tree.png $(BUILD)/bohol_hbf/density.png
 
 # Continuous integration: the README's test command. The bench and mutants
 # run at both levels, the partition goes through global placement with its
 # checks and early sign-off, and the top is synthesized on the partition's
 # placement views for its own early sign-off.
 .PHONY: ci ci-model ci-signoff early-bohol_hbf
-ci: ci-model ci-signoff ci-flow
+ci: ci-model ci-signoff ci-flow proofs
 	$(MAKE) --no-print-directory early-bohol_hbf TOP_VIEWS=placed
 
 ci-model:
 	$(PYTHON) -m pytest -q tests
+
+# Equivalence proofs of the mutants that the testbench cannot catch
+.PHONY: proofs
+proofs:
+	$(PYTHON) formal/run_proofs.py --out $(BUILD)/formal
 
 ci-signoff:
 	signoff run signoff/hbf_subarray.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hbf_subarray

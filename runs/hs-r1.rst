@@ -95,8 +95,9 @@ written from ``6_final`` with its SPEF, one corner a session. Their
 clock-to-output of ``lane_valid`` at the smallest load is 227, 161 and
 122 ps, so no view took another corner's values.
 
-``hbf_subarray_routed.png`` shows the routed partition's cells, coloured
-as in ``hbf_subarray_placed.png``.
+``hbf_subarray_routed.png`` showed the routed partition's cells, coloured
+as in ``hbf_subarray_placed.png``. It has since been replaced by the picture
+of the clean rebuild, drawn with a legend of its own (runs/clean-build.rst).
 
 Sign-off
 --------

@@ -1,0 +1,19 @@
+// Model of the kit's ICGx1_ASAP7_75t_R clock gate for the proofs, written from its
+// function: the enable latch is open while CLK is low and takes ENA or SE.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
