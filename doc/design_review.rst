@@ -3,8 +3,9 @@ Bohol-HBF design review
 
 Before design work the plan was reviewed against the requirements. The review
 worked concrete cases through the plan and kept only faults it could show.
-DR-1 to DR-13 come from that review, and DR-14 to DR-19 from a second review
-of the revised plan. Every fix is part of the specification.
+DR-1 to DR-13 come from that review, DR-14 to DR-19 from a second review
+of the revised plan, and DR-20 to DR-25 from a review of the signed-off
+levels for hand-off. Every fix is part of the specification.
 
 Testbench runs are named by their plusargs. They are all in
 ``tb/bohol_hbf_tb.sv`` and run with ``signoff run signoff/bohol_hbf.toml
@@ -189,6 +190,60 @@ is marked so.
      - sign-off's clocks check passes at both levels: port registers within
        24.3 ps of the mean in the partition (run hs-e2) and 39.0 ps in the
        top (run top-r6)
+   * - DR-20
+     - Each level passed sign-off and the flat hierarchy met timing, but
+       nothing compared the two, so a partition budget that the real path
+       across the top overran would have passed both levels.
+     - serious
+     - The flat run reports each level's 20 worst setup (SS) and hold (FF)
+       endpoints in both modes beside their flat slack, and each partition
+       port group's budget against the share that the flat paths use.
+     - ``scripts/flat_correlation.tcl`` in ``make checks-flat``
+       (runs/clean-build.rst)
+   * - DR-21
+     - The top is timed on the partition's Liberty views, which sign-off
+       does not compare with the layout. Compared, the views leave out the
+       5% derates (up to 28.9 ps of setup at SS), carry only the late
+       clock-to-output (up to 103.6 ps late for hold), and give the reset
+       ports' bound 245 ps of room that the layout does not have.
+     - serious
+     - None yet in the views. The flat run times the hierarchy with the
+       partition's netlist and meets setup and hold, so the built block is
+       not affected. The views must be corrected before hand-off, and the
+       miss stands in signoff/pending.
+     - ``scripts/view_check.tcl`` in ``make checks-hbf_subarray``, FAIL at
+       SS, TT and FF (runs/clean-build.rst)
+   * - DR-22
+     - The requirements' known-risk paths were not reported by name, and
+       the specification still planned early offsets for the first two.
+     - moderate
+     - Each path is reported by name from the sign-off exports, and the
+       specification says which RTL choices made the offsets unnecessary.
+     - ``scripts/risk_paths.tcl`` in ``make checks``, every group met
+       (specification, Clock tree and scheduled skew)
+   * - DR-23
+     - The skew table had one row per schedule pattern, not per offset
+       clock pin, took its hold cost at SS, and the top tree's 10 ps lead
+       was not counted anywhere.
+     - moderate
+     - One row per offset clock pin with hold from a run at FF. The lead
+       is counted inside the 100 ps skew across the hierarchy and has no
+       row.
+     - ``make checks-bohol_hbf`` and ``checks-flat``, runs/skew_table.csv
+   * - DR-24
+     - The plan's size (24,000 cells a partition, 10,000 at the top) was
+       off by 44% and 70% and was still quoted.
+     - minor
+     - The specification's Size section gives the synthesized count of
+       every unit against the plan, and why it differs.
+     - ``scripts/unit_size.py`` on the clean build
+   * - DR-25
+     - Four of the five surviving mutants were argued equivalent by
+       reasoning only.
+     - moderate
+     - Each of the five is proved equivalent by k-induction on a miter of its module
+       and a mutated copy, under the interface's input rules.
+     - ``make proofs`` in CI, 5 of 5 proved (runs/mutants.rst)
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

@@ -355,6 +355,56 @@ partition's, and with equal means the hierarchy's skew was 100.4 ps, run
 top-r5), then those of each SRAM's two buffers, from the extracted
 arrivals.
 
+The 10 ps lead of the top's registers (``ECO_TREE_OFFSET``) is a target
+for the mean of the whole register tree, not an offset of chosen endpoints.
+It is counted inside the 100 ps skew across the hierarchy, which the flat
+clock report measures over every register of both levels, and it has no row
+in the skew table. The table has one row for each offset clock pin, at
+present the clock pins of the six weight SRAMs. Each row gives the level,
+the pin, the planned and the measured offset, the setup slack that the
+offset buys at SS and the hold slack that it costs at FF. The offset is
+measured at SS against the mean arrival of the level's unscheduled sinks,
+or of the hierarchy's in the flat report, and must lie within 15 ps of the
+plan. ``make checks-bohol_hbf`` and ``make checks-flat`` write the table,
+and runs/skew_table.csv keeps the one of the signed-off runs.
+
+The paths named as risks in the requirements (Known risks) met timing
+without any scheduled offset in the partition, because of three choices in
+the RTL. The delay accumulator's reload loop holds only the next delay (an
+add, a clamp and the reload select) and ends at the accumulator. The issue
+cycle derives both bank addresses from the accumulator's registered value
+and loads them into ``raddr0`` and ``raddr1`` beside the register files, so
+the path to the address pins starts at a register and has a whole cycle.
+The bank order of the read data is registered too (``data_swap``, loaded
+one cycle after ``read_swap``), so the read data pass one 2:1 select after
+the 218 ps access before the window registers capture them. The register
+files are clocked from the partition's ordinary tree. ``scripts/risk_paths.tcl``
+(in ``make checks-hbf_subarray``, ``checks-bohol_hbf`` and ``checks-flat``)
+reports these paths by name from the sign-off exports. In the clean build
+of commit 43209e2, which rebuilt runs hs-e2 and top-r6, it gave:
+
+.. table:: Known-risk paths, worst slack in ps
+
+   ====================================  ==========  ===========  =============  ===================
+   path                                  level       setup, SS    hold, FF       source
+   ====================================  ==========  ===========  =============  ===================
+   accumulator reload loop               partition   310.8        10.8           flat: 310.8, 11.6
+   read addresses to ``raddr0/1``        partition   295.3        61.4
+   ``raddr0/1`` to the address pins      partition   621.8        10.3           estimate
+   read data through the bank select     partition   543.7        194.6          estimate
+   weight SRAMs to the weight register   top         526.0        156.9          estimate
+   weight register to partition pins     top         452.5        39.8           through the view
+   weight register to partition flops    flat        386.5        35.1
+   ``fh_ready``                          top         55.1         86.2           flat: 52.1, 82.1
+   lane FIFO crossings (max delay)       partition   625.9        822.9 at FF    every copy equal
+   ====================================  ==========  ===========  =============  ===================
+
+Setup is given in ``func`` mode. In shift mode, at 200 MHz, every setup
+figure is over 3,000 ps, and hold is unchanged. Figures marked as estimates rest on
+the typical-only views of the register files and SRAMs. The lane FIFO row
+gives the least max-delay slack of the three crossings (write pointer,
+storage and read pointer) at SS and at FF.
+
 Partition ports
 ---------------
 
@@ -475,43 +525,73 @@ figures.
 Size
 ----
 
-.. table:: Cell estimates
+The plan estimated about 24,000 cells for a partition with a 6-tap
+interpolator and 10,000 for the top, about 106,000 placed instances in all.
+The synthesized hierarchy of each level corrects that estimate unit by unit.
+The counts are standard cells in the flow's synthesized database
+(``1_synth.odb``, hierarchical, ``-noabc``), counted by
+``scripts/unit_size.py`` in the clean build of ``make signoff``, with
+``TAPS`` = 4.
 
-   =========  ====================================================================  ======
-   level      unit                                                                  cells
-   =========  ====================================================================  ======
-   partition  weighting multiply, layer sum, rounding, output buffer                3,500
-   \          sample packing, delay-line control, accumulator, address and window   3,100
-   \          Farrow interpolator (``TAPS`` = 6)                                    9,500
-   \          phase accumulator, sine and cosine, rotation                          4,500
-   \          lane FIFO, register bank, release, buffers                            3,400
-   \          total                                                                 24,000
-   top        ingress, weight write and read, broadcast                             4,000
-   \          symbol timing, register port and bus, resets and scan                 3,600
-   \          buffers on long routes                                                2,400
-   \          total                                                                 10,000
-   =========  ====================================================================  ======
+.. table:: Planned and synthesized cells
 
-The plan put the whole block at about 106,000 placed instances with 14 SRAMs.
-The interpolator moves the size most, and ``TAPS`` was set from the
-synthesized count. The results so far are larger than the plan in the
-partition and smaller in the top:
+   =========  ==========================================  ======  ===========  ==================================
+   level      unit                                        plan    synthesized  instances
+   =========  ==========================================  ======  ===========  ==================================
+   partition  weighting multiply, layer sum, rounding     3,500   7,517        ``u_weighting``, ``u_re_buffer``
+              and the elastic buffer at the modulator
+   \          sample packing, delay-line control,         3,100   3,299        ``u_write``, ``u_read``,
+              accumulator, address and window                                  ``u_window``
+   \          Farrow interpolator                         9,500   13,290       ``u_farrow`` (4 taps)
+   \          phase accumulator, sine and cosine,         4,500   6,547        ``u_sine``, ``u_rotator``
+              rotation
+   \          lane FIFO, register bank, output queue,     3,400   3,909        ``u_lane_fifo``, ``u_registers``,
+              resets                                                           ``u_queue``, reset synchronizers
+   \          total                                       24,000  34,562
+   top        ingress, weight write and read, broadcast   4,000   1,861        ``u_ingress``, ``u_weight_store``
+   \          symbol timing, register port and bus,       3,600   1,159        ``u_symbol_timing``, ``u_csr_port``,
+              resets                                                           ``u_register_bus``,
+                                                                               ``u_top_registers``, resets
+   \          buffers on long routes                      2,400   0            added by the flow
+   \          total                                       10,000  3,020
+   =========  ==========================================  ======  ===========  ==================================
 
-.. table:: Synthesized and placed sizes
+The partition is 44% over its estimate, and three units make up nearly all
+of it. The interpolator is the largest even at 4 taps: each of its three
+Horner steps is a 26 x 12 multiplier folded over I and Q (2,668 cells
+each), and the 16 constant products of the coefficient sums add 5,286.
+The weighting's four 16 x 12 multipliers and the rotator's two multipliers
+are also larger than estimated, because the flow keeps the hierarchy and
+maps arithmetic without ABC, which came out about 30% above a flattened
+count (runs/synth_taps.rst). The delay-line control and the lane side are
+within 15% of the plan.
+
+The top is 70% under its estimate. One RE broadcast register and one
+192-bit weight register drive all four partitions, so no unit is repeated
+per partition, and the register port and bus carry one 32-bit access at a
+time. The buffers on long routes are not synthesized. The flow adds them
+with the clock tree and the hold buffers, 2,094 cells from synthesis to the
+routed top.
+
+The corrected plan is therefore 34,562 cells for a partition and 3,020 for
+the top when synthesized, 141,268 for the block. After placement, the clock
+tree, repair and the scan swap the routed levels hold more:
+
+.. table:: Routed sizes
 
    =========  ===============================  ======================  ===============
    level      run                              cells                   cell area (um2)
    =========  ===============================  ======================  ===============
-   partition  flow synthesis, ``TAPS`` = 4     34,333                  4,907
    partition  placed (run hs-p4)               35,977                  4,718
    top        placed, own cells (run top-p2)   4,258                   596
    partition  routed (run hs-e2)               39,032                  5,046
    top        routed, own cells (run top-r6)   5,114                   714
    =========  ===============================  ======================  ===============
 
-Four partitions and the top's own cells come to 161,242 routed cells, against
-the 106,000 instances of the plan. The synthesized area includes the two register files (about
-560 um2), and the placed area counts standard cells only.
+Four partitions and the top's own cells come to 161,242 routed cells. The
+synthesized area includes the two register files (about 560 um2), and the
+placed area counts standard cells only. Neither the function nor the
+interpolator's taps were changed to meet the estimate.
 
 RTL freeze
 ----------

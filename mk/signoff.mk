@@ -40,6 +40,19 @@ partition_checks := $(addprefix $(CHECKS)/hbf_subarray/,cell_mix.rpt clock_tree.
 top_checks := $(addprefix $(CHECKS)/bohol_hbf/,cell_mix.rpt clock_tree.rpt scan_shift.rpt floorplan.rpt \
   four_state_rtl.rpt four_state_netlist.rpt)
 
+# The partition's views against its layout as sign-off exported and
+# extracted it, in both modes, at each corner
+view_name_SS := slow
+view_name_TT := typ
+view_name_FF := fast
+partition_checks += $(addprefix $(CHECKS)/hbf_subarray/,view_check_SS.rpt view_check_TT.rpt view_check_FF.rpt)
+
+$(CHECKS)/hbf_subarray/view_check_%.rpt: $(CHECKS)/liberty/copied FORCE
+	$(call run_check,env VC_LIBERTY='$(call kit_libs,$*,$(CHECKS)/liberty) $(MACRO_LIBS)' \
+	  VC_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v VC_SPEF=$(PARTITION_SIGNOFF)/parasitics/$*.spef \
+	  VC_VIEW=$(CHECK_VIEWS)/hbf_subarray_$(view_name_$*).lib VC_SDC=constraints/hbf_subarray.sdc \
+	  VC_CORNER=$* VC_WORK=$(@D)/view_check_$* sta -no_splash -threads 4 -exit scripts/view_check.tcl)
+
 $(CHECKS)/%/cell_mix.rpt: FORCE
 	$(call run_check,$(PYTHON) scripts/cell_mix.py $(call results,$*)/6_final.odb --level $*)
 
@@ -57,13 +70,18 @@ $(CHECKS)/hbf_subarray/clock_tree.rpt: FORCE
 # The top's own registers and SRAMs. A partition's clock pin is no sink
 # here, since its view hides the partition's own tree, and the flat report
 # judges the hierarchy as a whole. The top's sinks take the skew limit of
-# the hierarchy.
-$(CHECKS)/bohol_hbf/clock_tree.rpt: FORCE
-	$(call run_check,env CTR_LIBERTY='$(call kit_libs,SS,$(KIT_LIB)) $(MACRO_LIBS) $(CHECK_VIEWS)/hbf_subarray_slow.lib' \
-	  CTR_ODB=$(top_results)/6_final.odb CTR_SPEF=$(top_results)/6_final.spef \
-	  CTR_SDC=constraints/bohol_hbf.sdc CTR_LEVEL=bohol_hbf CTR_SKIP_CELLS=hbf_subarray CTR_MAX_SKEW_PS=100 \
-	  CTR_TABLE=$(@D)/skew_table.csv \
-	  $(OPENROAD_EXE) -exit -no_splash -threads 4 scripts/clock_tree_report.tcl)
+# the hierarchy. The skew table takes its hold columns from a run at FF.
+top_clock_tree = env CTR_LIBERTY='$(call kit_libs,$(1),$(KIT_LIB)) $(MACRO_LIBS) $(CHECK_VIEWS)/hbf_subarray_$(2).lib' \
+  CTR_ODB=$(top_results)/6_final.odb CTR_SPEF=$(top_results)/6_final.spef \
+  CTR_SDC=constraints/bohol_hbf.sdc CTR_LEVEL=bohol_hbf CTR_SKIP_CELLS=hbf_subarray CTR_MAX_SKEW_PS=100 \
+  $(OPENROAD_EXE) -exit -no_splash -threads 4 scripts/clock_tree_report.tcl
+
+$(CHECKS)/bohol_hbf/clock_tree_ff.rpt: FORCE
+	$(call run_check,CTR_ROLE=hold CTR_TABLE=$(@D)/skew_table_ff.csv $(call top_clock_tree,FF,fast))
+
+$(CHECKS)/bohol_hbf/clock_tree.rpt: $(CHECKS)/bohol_hbf/clock_tree_ff.rpt FORCE
+	$(call run_check,CTR_HOLD_TABLE=$(@D)/skew_table_ff.csv CTR_TABLE=$(@D)/skew_table.csv \
+	  $(call top_clock_tree,SS,slow))
 
 $(CHECKS)/hbf_subarray/scan_shift.rpt: FORCE
 	$(call run_check,$(PYTHON) scripts/scan_shift.py --netlist $(partition_results)/6_final.v \
@@ -80,6 +98,31 @@ $(CHECKS)/bohol_hbf/four_state_rtl.rpt: FORCE
 $(CHECKS)/bohol_hbf/four_state_netlist.rpt: FORCE
 	$(call run_check,$(PYTHON) scripts/four_state_reset.py --netlist $(top_results)/6_final.v \
 	  --netlist $(partition_results)/6_final.v --out $(@D)/four_state_netlist)
+
+# Known-risk paths by name on each level's sign-off export, setup at SS and
+# hold at FF in both modes, and the lane FIFO crossings' max delay at each
+RISK_CORNERS := SS FF
+risk_reports = $(foreach mode,func shift,$(foreach corner,$(RISK_CORNERS),$(CHECKS)/$(1)/risk_paths_$(mode)_$(corner).rpt))
+partition_checks += $(call risk_reports,hbf_subarray)
+top_checks += $(call risk_reports,bohol_hbf)
+
+risk_mode = $(word 1,$(subst _, ,$*))
+risk_corner = $(word 2,$(subst _, ,$*))
+risk_view = $(CHECK_VIEWS)/hbf_subarray_$(if $(filter FF,$(1)),fast,$(if $(filter SS,$(1)),slow,typ)).lib
+risk_paths = env RP_MODE=$(risk_mode) RP_CORNER=$(risk_corner) \
+  RP_LIBERTY='$(call kit_libs,$(risk_corner),$(CHECKS)/liberty) $(MACRO_LIBS) $(1)' \
+  sta -no_splash -threads 4 -exit scripts/risk_paths.tcl
+
+$(CHECKS)/hbf_subarray/risk_paths_%.rpt: $(CHECKS)/liberty/copied FORCE
+	$(call run_check,RP_LEVEL=hbf_subarray RP_NETLISTS=$(PARTITION_SIGNOFF)/layout/final.v \
+	  RP_SPEF=$(PARTITION_SIGNOFF)/parasitics/$(risk_corner).spef RP_SDC=constraints/hbf_subarray.sdc \
+	  $(call risk_paths))
+
+# The weight fan-out ends at the partitions' pins, as the view times them
+$(CHECKS)/bohol_hbf/risk_paths_%.rpt: $(CHECKS)/liberty/copied FORCE
+	$(call run_check,RP_LEVEL=bohol_hbf RP_NETLISTS=$(TOP_SIGNOFF)/layout/final.v \
+	  RP_SPEF=$(TOP_SIGNOFF)/parasitics/$(risk_corner).spef RP_SDC=constraints/bohol_hbf.sdc \
+	  $(call risk_paths,$(call risk_view,$(risk_corner))))
 
 .PHONY: checks-hbf_subarray checks-bohol_hbf checks-flat signoff
 checks-hbf_subarray: $(partition_checks)
@@ -120,14 +163,28 @@ $(CHECKS)/flat/timing_%.rpt: $(CHECKS)/liberty/copied FORCE
 	  FT_NETLISTS='$(FLAT_NETLISTS)' FT_SPEF='$(call flat_spef,$(flat_corner))' FT_SDC='$(FLAT_SDC)' \
 	  FT_MODE=$(flat_mode) FT_CORNER=$(flat_corner) sta -no_splash -threads 4 -exit scripts/flat_timing.tcl)
 
-# Insertion and skew across the hierarchy, and within each partition copy
-$(CHECKS)/flat/clock_tree.rpt: $(CHECKS)/liberty/copied FORCE
-	$(call run_check,env CTR_LIBERTY='$(call kit_libs,SS,$(CHECKS)/liberty) $(MACRO_LIBS)' \
-	  CTR_NETLISTS='$(FLAT_NETLISTS)' CTR_TOP=bohol_hbf CTR_SPEF='$(call flat_spef,SS)' CTR_SDC='$(FLAT_SDC)' \
-	  CTR_PARTITIONS='u_subarray0 u_subarray1 u_subarray2 u_subarray3' CTR_MAX_SKEW_PS=100 \
-	  CTR_TABLE=$(@D)/skew_table.csv sta -no_splash -threads 4 -exit scripts/clock_tree_report.tcl)
+# Insertion and skew across the hierarchy, and within each partition copy,
+# with the skew table's hold columns from a run at FF
+flat_clock_tree = env CTR_LIBERTY='$(call kit_libs,$(1),$(CHECKS)/liberty) $(MACRO_LIBS)' \
+  CTR_NETLISTS='$(FLAT_NETLISTS)' CTR_TOP=bohol_hbf CTR_SPEF='$(call flat_spef,$(1))' CTR_SDC='$(FLAT_SDC)' \
+  CTR_PARTITIONS='u_subarray0 u_subarray1 u_subarray2 u_subarray3' CTR_MAX_SKEW_PS=100 \
+  sta -no_splash -threads 4 -exit scripts/clock_tree_report.tcl
 
-checks-flat: $(flat_timing) $(CHECKS)/flat/clock_tree.rpt
+$(CHECKS)/flat/clock_tree_ff.rpt: $(CHECKS)/liberty/copied FORCE
+	$(call run_check,CTR_ROLE=hold CTR_TABLE=$(@D)/skew_table_ff.csv $(call flat_clock_tree,FF))
+
+$(CHECKS)/flat/clock_tree.rpt: $(CHECKS)/liberty/copied $(CHECKS)/flat/clock_tree_ff.rpt FORCE
+	$(call run_check,CTR_HOLD_TABLE=$(@D)/skew_table_ff.csv CTR_TABLE=$(@D)/skew_table.csv $(call flat_clock_tree,SS))
+
+# Known-risk paths across the hierarchy: every partition copy's, and the
+# weight fan-out through the partitions' pins to their input registers
+flat_risk := $(foreach mode,func shift,$(foreach corner,$(RISK_CORNERS),$(CHECKS)/flat/risk_paths_$(mode)_$(corner).rpt))
+
+$(CHECKS)/flat/risk_paths_%.rpt: $(CHECKS)/liberty/copied FORCE
+	$(call run_check,RP_LEVEL=flat RP_NETLISTS='$(FLAT_NETLISTS)' RP_SPEF='$(call flat_spef,$(risk_corner))' \
+	  RP_SDC='$(FLAT_SDC)' $(call risk_paths))
+
+checks-flat: $(flat_timing) $(CHECKS)/flat/clock_tree.rpt $(flat_risk)
 	$(judge_checks)
 
 # make signoff: every level from the sources to GDS, sign-off and checks

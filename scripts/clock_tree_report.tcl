@@ -15,32 +15,10 @@
 #   CTR_TABLE       where to write the skew table (optional)
 #   CTR_MAX_SKEW_PS default 80, within a partition; 100 for the flat hierarchy
 #   CTR_SKIP_CELLS  cells that are no sinks, such as the partition's view at the top
+#   CTR_ROLE        'hold' for a run at FF that only writes the hold columns
+#   CTR_HOLD_TABLE  the table of such a run, whose hold columns this run takes
 
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc required {name} {
-  set value [setting $name]
-  if {$value eq ""} {
-    error "$name is not set"
-  }
-  return $value
-}
-
-proc file_list {name} {
-  set files [required $name]
-  foreach file $files {
-    set path [lindex [split $file =] end]
-    if {![file exists $path]} {
-      error "missing file $path ($name)"
-    }
-  }
-  return $files
-}
+source [file join [file dirname [info script]] sta_util.tcl]
 
 proc fmt {value} {
   return [format %.1f $value]
@@ -48,14 +26,7 @@ proc fmt {value} {
 
 proc read_parasitics {} {
   if {[setting CTR_SPEF] ne ""} {
-    foreach entry [file_list CTR_SPEF] {
-      set parts [split $entry =]
-      if {[llength $parts] == 2} {
-        read_spef -path [lindex $parts 0] [lindex $parts 1]
-      } else {
-        read_spef $entry
-      }
-    }
+    read_spef_entries [file_list CTR_SPEF]
     puts "read [setting CTR_SPEF]"
   } elseif {[setting CTR_ODB] ne ""} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -108,6 +79,7 @@ if {[catch {
   set max_skew [setting CTR_MAX_SKEW_PS 80]
   set insertion_limits {core_clk 600.0 dfe_clk* 350.0}
   set skip_cells [setting CTR_SKIP_CELLS]
+  set hold_role [expr {[setting CTR_ROLE] eq "hold"}]
 
   # Design
   foreach lib [file_list CTR_LIBERTY] {
@@ -154,7 +126,7 @@ if {[catch {
     }
     if {$level eq "" || $row_level eq $level} {
       set signed [expr {$direction eq "early" ? -$offset : $offset}]
-      lappend rows [list $pattern $direction $signed]
+      lappend rows [list $pattern $direction $signed $row_level]
     }
   }
   close $stream
@@ -217,11 +189,11 @@ if {[catch {
     puts "FIGURE ${clock_name}_skew_ps [fmt $skew]"
     puts "FIGURE ${clock_name}_mean_arrival_ps [fmt $mean]"
     dict for {pattern limit} $insertion_limits {
-      if {[string match $pattern $clock_name] && $insertion > $limit} {
+      if {!$hold_role && [string match $pattern $clock_name] && $insertion > $limit} {
         lappend misses "$clock_name insertion [fmt $insertion] ps over $limit"
       }
     }
-    if {$skew > $max_skew} {
+    if {!$hold_role && $skew > $max_skew} {
       lappend misses "$clock_name skew [fmt $skew] ps over $max_skew"
     }
 
@@ -238,7 +210,7 @@ if {[catch {
       }
       set part_skew [expr {[tcl::mathfunc::max {*}$inside] - [tcl::mathfunc::min {*}$inside]}]
       puts "FIGURE ${partition}_${clock_name}_skew_ps [fmt $part_skew]"
-      if {$part_skew > 80.0} {
+      if {!$hold_role && $part_skew > 80.0} {
         lappend misses "$clock_name skew in $partition [fmt $part_skew] ps over 80"
       }
     }
@@ -251,62 +223,87 @@ if {[catch {
     }
   }
 
-  # Skew table
+  # Hold columns of the run at FF, one line per pin
+  set hold_from {}
+  set hold_file [setting CTR_HOLD_TABLE]
+  if {$hold_file ne ""} {
+    set stream [open [file_list CTR_HOLD_TABLE]]
+    foreach line [split [read $stream] \n] {
+      if {$line eq "" || [string match #* $line] || [string match level,* $line]} {
+        continue
+      }
+      set fields [split $line ,]
+      if {[llength $fields] != 10} {
+        error "$hold_file: cannot read '$line'"
+      }
+      dict set hold_from [lindex $fields 1] [lrange $fields 7 8]
+    }
+    close $stream
+    puts "read $hold_file, hold columns of [dict size $hold_from] pins"
+  }
+
+  # Skew table, one row per offset clock pin
   set table {}
-  puts [format "%-40s %7s %9s %9s %8s %8s %6s" endpoint planned measured range setup hold match]
+  set slacks {}
+  puts [format "%-12s %-46s %7s %9s %8s %8s %6s" level pin planned measured setup hold match]
   foreach row $rows {
-    lassign $row pattern direction planned
+    lassign $row pattern direction planned row_level
     if {![dict exists $matched $pattern]} {
       lappend misses "schedule row $pattern matches no clock sink"
       continue
     }
-    set sinks [dict get $matched $pattern]
-    set measured {}
-    set instances {}
-    set match yes
-    foreach sink $sinks {
+    foreach sink [lsort -index 0 [dict get $matched $pattern]] {
       lassign $sink name offset
-      lappend measured $offset
       set instance [dict get $cells $name]
-      if {$instance ni $instances} {
-        lappend instances $instance
+      set instance_name [get_full_name $instance]
+      if {![dict exists $slacks $instance_name]} {
+        lassign [slack_pair $instance max $offsets] setup_now setup_zero
+        lassign [slack_pair $instance min $offsets] hold_now hold_zero
+        # An endpoint with no timed path buys and costs nothing
+        if {$setup_now > 1e29} {
+          lassign {0.0 0.0} setup_now setup_zero
+        }
+        if {$hold_now > 1e29} {
+          lassign {0.0 0.0} hold_now hold_zero
+        }
+        dict set slacks $instance_name [list $setup_now [expr {$setup_now - $setup_zero}] \
+          $hold_now [expr {$hold_zero - $hold_now}]]
       }
-      if {abs($offset - $planned) > $tolerance} {
-        set match no
+      lassign [dict get $slacks $instance_name] setup_now bought hold_now cost
+      if {$hold_file ne ""} {
+        if {![dict exists $hold_from $name]} {
+          error "$hold_file has no row for $name"
+        }
+        lassign [dict get $hold_from $name] hold_now cost
       }
-    }
-    set low [tcl::mathfunc::min {*}$measured]
-    set high [tcl::mathfunc::max {*}$measured]
-    if {max(abs($low), abs($high)) > $max_offset} {
-      lappend misses "$pattern offsets [fmt $low] to [fmt $high] ps, beyond $max_offset"
-    }
-    set average [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
-    lassign [slack_pair $instances max $offsets] setup_now setup_zero
-    lassign [slack_pair $instances min $offsets] hold_now hold_zero
-    # A group with no timed path buys and costs nothing
-    if {$setup_now > 1e29} {
-      lassign {0.0 0.0} setup_now setup_zero
-    }
-    if {$hold_now > 1e29} {
-      lassign {0.0 0.0} hold_now hold_zero
-    }
-    set bought [expr {$setup_now - $setup_zero}]
-    set cost [expr {$hold_zero - $hold_now}]
-    puts [format "%-40s %7s %9s %9s %8s %8s %6s" $pattern [fmt $planned] [fmt $average] \
-            "[fmt $low]..[fmt $high]" [fmt $bought] [fmt $cost] $match]
-    lappend table [list $pattern [llength $sinks] $planned $average $low $high $setup_now $bought $hold_now $cost $match]
-    if {$match eq "no"} {
-      lappend misses "$pattern measured [fmt $low] to [fmt $high] ps against [fmt $planned] planned"
+      set match [expr {abs($offset - $planned) <= $tolerance ? "yes" : "no"}]
+      if {$hold_role} {
+        set match -
+      }
+      puts [format "%-12s %-46s %7s %9s %8s %8s %6s" $row_level $name [fmt $planned] [fmt $offset] \
+              [fmt $bought] [fmt $cost] $match]
+      lappend table [list $row_level $name $pattern $planned $offset $setup_now $bought $hold_now $cost $match]
+      if {$hold_role} {
+        continue
+      }
+      if {abs($offset) > $max_offset} {
+        lappend misses "$name offset [fmt $offset] ps, beyond $max_offset"
+      }
+      if {$match eq "no"} {
+        lappend misses "$name measured [fmt $offset] ps against [fmt $planned] planned"
+      }
     }
   }
-  puts "FIGURE offset_rows [llength $table]"
-  puts "FIGURE offset_rows_matched [llength [lsearch -all -index end $table yes]]"
+  puts "FIGURE offset_pins [llength $table]"
+  puts "FIGURE offset_pins_matched [llength [lsearch -all -index end $table yes]]"
 
   set table_file [setting CTR_TABLE]
   if {$table_file ne ""} {
     set stream [open $table_file w]
-    puts $stream "# Generated by scripts/clock_tree_report.tcl from $source with $sdc; offsets in ps, negative is early"
-    puts $stream "endpoint,sinks,planned_ps,measured_ps,measured_min_ps,measured_max_ps,setup_slack_ps,setup_bought_ps,hold_slack_ps,hold_cost_ps,match"
+    set corners [expr {$hold_role ? "all columns at this run's corner (FF)" :
+                       $hold_file eq "" ? "all columns at this run's corner" : "offsets and setup here, hold from $hold_file"}]
+    puts $stream "# Generated by scripts/clock_tree_report.tcl from $source with $sdc; offsets in ps against the mean of the unscheduled sinks, negative is early; slacks are the worst over paths from and to the pin's cell, and a negative setup_bought or hold_cost is a loss or a gain; $corners"
+    puts $stream "level,pin,schedule_row,planned_ps,measured_ps,setup_slack_ps,setup_bought_ps,hold_slack_ps,hold_cost_ps,match"
     foreach entry $table {
       set fields [lmap value $entry {
         expr {[string is integer -strict $value] || ![string is double -strict $value] ? $value : [fmt $value]}

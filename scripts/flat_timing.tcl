@@ -12,40 +12,7 @@
 #   FT_MODE        func or shift, passed to the SDC as HBF_SDC_MODE
 #   FT_CORNER      corner name for the printout
 
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc file_list {name} {
-  set files [setting $name]
-  if {$files eq ""} {
-    error "$name is not set"
-  }
-  foreach file $files {
-    set path [lindex [split $file =] end]
-    if {![file exists $path]} {
-      error "missing file $path ($name)"
-    }
-  }
-  return $files
-}
-
-# Sign-off's SPEF has the divider '|', so that the '/' in flattened
-# register names stays part of the name. The reader escapes it to match the
-# netlist, as long as the session's own divider stays '/'.
-proc read_parasitics {entries} {
-  foreach entry $entries {
-    set parts [split $entry =]
-    if {[llength $parts] == 2} {
-      read_spef -path [lindex $parts 0] [lindex $parts 1]
-    } else {
-      read_spef $entry
-    }
-  }
-}
+source [file join [file dirname [info script]] sta_util.tcl]
 
 # Worst slack and total negative slack per capture clock
 proc slack_by_clock {delay} {
@@ -100,45 +67,17 @@ if {[catch {
   # Parasitics, then constraints with the tree built. The SPEF is read again
   # after the SDC, because loads set by the SDC are not timed right until then.
   set spef [file_list FT_SPEF]
-  read_parasitics $spef
+  read_spef_entries $spef
   puts "read $spef"
   set ::clock_tree_built 1
   foreach sdc [file_list FT_SDC] {
     read_sdc $sdc
     puts "read $sdc (mode $mode)"
   }
-  read_parasitics $spef
+  read_spef_entries $spef
 
-  # Drivers that no SPEF reached, other than those that drive no load (the
-  # clock tree's dummy loads)
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "no parasitic annotation report"
-  }
-  set loaded {}
-  set listing 0
-  foreach line [split $annotation \n] {
-    if {[string match Found* $line]} {
-      set listing [regexp {unannotated drivers} $line]
-      continue
-    }
-    set name [string trim $line]
-    if {!$listing || $name eq ""} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      lappend loaded $name
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        + [llength [get_ports -quiet -of_objects $net]] > 0} {
-      lappend loaded $name
-    }
-  }
+  # Drivers that no SPEF reached, and those of them that drive a load
+  lassign [unannotated_drivers] unannotated loaded
   puts "FIGURE flat_unannotated_drivers_${mode}_${corner} $unannotated"
   puts "FIGURE flat_unannotated_loaded_drivers_${mode}_${corner} [llength $loaded]"
   if {[llength $loaded] > 0} {
