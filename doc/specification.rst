@@ -366,7 +366,8 @@ offset buys at SS and the hold slack that it costs at FF. The offset is
 measured at SS against the mean arrival of the level's unscheduled sinks,
 or of the hierarchy's in the flat report, and must lie within 15 ps of the
 plan. ``make checks-bohol_hbf`` and ``make checks-flat`` write the table,
-and runs/skew_table.csv keeps the one of the signed-off runs.
+and runs/skew_table.csv (the top) and runs/skew_table_flat.csv (the
+hierarchy) keep those of the signed-off runs.
 
 The paths named as risks in the requirements (Known risks) met timing
 without any scheduled offset in the partition, because of three choices in
@@ -639,7 +640,15 @@ The project's own scripts cover the rest:
 * hold-buffer share per level (under 8% of cell area) and SLVT share (at most
   28% of cells),
 * the floorplan and scan rules (utilization, keep-outs, pin sides, macro
-  orientation, routing layers, chains) in ``scripts/check_floorplan.py``.
+  orientation, routing layers, chains) in ``scripts/check_floorplan.py``,
+* the partition's timing views against its routed layout at SS, TT and FF,
+  within 2% or 2 ps (``scripts/view_check.tcl``),
+* each level's worst endpoints against the flat run, and the partition's
+  port budgets against the share that the flat paths use
+  (``scripts/flat_correlation.py``),
+* the known-risk paths by name (``scripts/risk_paths.tcl``),
+* equivalence proofs of the mutants that the testbench cannot catch
+  (``make proofs``).
 
 CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants
 and, from RTL freeze, coverage. It also takes ``hbf_subarray`` through global

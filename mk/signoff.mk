@@ -184,7 +184,15 @@ $(CHECKS)/flat/risk_paths_%.rpt: $(CHECKS)/liberty/copied FORCE
 	$(call run_check,RP_LEVEL=flat RP_NETLISTS='$(FLAT_NETLISTS)' RP_SPEF='$(call flat_spef,$(risk_corner))' \
 	  RP_SDC='$(FLAT_SDC)' $(call risk_paths))
 
-checks-flat: $(flat_timing) $(CHECKS)/flat/clock_tree.rpt $(flat_risk)
+# Each level's worst endpoints against the flat run, and the partition's
+# port budgets against the share that the flat paths use
+$(CHECKS)/flat/correlation.rpt: $(CHECKS)/liberty/copied FORCE
+	$(call run_check,$(PYTHON) scripts/flat_correlation.py --mode func --mode shift \
+	  --partition-signoff $(PARTITION_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
+	  --flat-liberty-ss '$(call kit_libs,SS,$(CHECKS)/liberty) $(MACRO_LIBS)' \
+	  --flat-liberty-ff '$(call kit_libs,FF,$(CHECKS)/liberty) $(MACRO_LIBS)' --work $(@D)/correlation)
+
+checks-flat: $(flat_timing) $(CHECKS)/flat/clock_tree.rpt $(flat_risk) $(CHECKS)/flat/correlation.rpt
 	$(judge_checks)
 
 # make signoff: every level from the sources to GDS, sign-off and checks

@@ -13,28 +13,36 @@ hardened partition `hbf_subarray`, each with two delay-line register files.
 
 ![bohol_hbf routed: four partitions in a row along the south edge, the six weight SRAMs at the north edge](runs/bohol_hbf_routed.png)
 
-*The routed top (run top-r6): the four `hbf_subarray` partitions in a row
-along the south edge, the six weight SRAMs at the north edge, the top's logic
-between them. runs/hbf_subarray_routed.png shows a partition.*
+*The routed top (clean build of 43209e2, which rebuilt run top-r6 exactly):
+the four `hbf_subarray` partitions in a row along the south edge, the six
+weight SRAMs at the north edge, the top's logic between them, coloured by
+unit. runs/hbf_subarray_routed.png shows a partition, runs/bohol_hbf_clock_tree.png
+the top's clock tree and runs/bohol_hbf_density.png its cell density.*
 
 Status
 ------
 
 Both levels are routed to GDS and signed off by the machine's `signoff`
-command. The partition `hbf_subarray` ends in SIGNOFF PASS, 28 checks (run
-hs-e2, sign-off at commit 6d1921f). The top `bohol_hbf` ends in SIGNOFF
-PASS, 29 checks (run top-r6, run on the flow of the commit that adds
-runs/top-r6.rst). Both runs' figures are in runs/signoff.csv. The
-project's own checks pass at each level and across the flat hierarchy:
-flat timing meets setup and hold in both modes at SS, TT and FF, and the
-clock report of the whole hierarchy meets insertion, skew and the schedule.
-signoff/pending is empty. `make signoff` ran once from a clean checkout, at
-commit 7e1b479, before the top changes of runs top-r4 to top-r6: in 4 h 46
-min at 8 threads it rebuilt both levels and reproduced the recorded figures
-of runs hs-e2 and top-r3 exactly (runs/make-signoff.rst); the chain has not
-been run from a clean checkout at the current commit. The RTL is frozen at
-be59723 with both outlines (doc/specification.rst, RTL freeze). Figures
-name the run that made them; runs/ holds each run's record.
+command. `make signoff` ran from a clean checkout of commit 43209e2 in
+5 h 06 min at 8 threads and ended with exit status 0: the partition
+`hbf_subarray` and the top `bohol_hbf` each end in SIGNOFF PASS (28 and 29
+checks), every own check of that commit passes, and the rebuild gave the
+recorded figures of runs hs-e2 and top-r6 exactly, the outline goals
+included (runs/clean-build.rst). The figures below come from that build.
+
+Checks added since, run on the same databases, leave two items open in
+signoff/pending. The partition's timing views do not match its routed
+layout within 2% or 2 ps (scripts/view_check.tcl): they leave out the 5%
+derates, carry only the late clock-to-output and give the reset ports'
+bound 245 ps of room. And although each level's 20 worst endpoints agree
+with the flat run within 5.0 ps, the flat run shows the top's paths using
+more than the partition's port budget in five port groups (up to 579.1 ps
+of 500 on `scan_in` in func mode), which the partition's own margin covers.
+The flat hierarchy meets setup and hold in both modes at every corner, so
+the built block is not affected; the views for integration and the top's
+budgets are the next work. The RTL is frozen at be59723 with both outlines
+(doc/specification.rst, RTL freeze). Figures name the run that made them;
+runs/ holds each run's record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,15 +50,18 @@ name the run that made them; runs/ holds each run's record.
 | lowest lane rate | at least 491.5 MS/s | 491.52 | same |
 | RE pair to modulator port | at most 10 cycles | exactly 8 on every pair | bench `+test=workload` |
 | bench runs | 12 runs under 40 s | 12 pass on the RTL, and on both netlists of each level from all ones and three random starts | sign-off bench and gatesim, hs-e2 and top-r6 |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95% | sign-off mutants, hs-e2 and top-r6 |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95%; the five survivors proved equivalent (`make proofs`) | sign-off mutants, hs-e2 and top-r6; runs/mutants.rst |
 | coverage | 90% of lines and branches | partition passes; top 98.6% of lines, 97.3% of branches | sign-off coverage, hs-e2 and top-r6 |
+| flat against hierarchical | agree; partition budgets hold | 20 worst endpoints per level within 5.0 ps; five port groups over budget | flat_correlation.py, clean build (open) |
+| partition views against layout | within 2% or 2 ps | 983 of 1,206 figures outside at SS | view_check.tcl, clean build (open) |
+| known-risk paths | met | every group met, least setup 55.1 ps (`fh_ready`), least hold 10.3 ps | risk_paths.tcl, clean build |
 | setup WNS / TNS, func, SS | met | partition +5.35 ps / 0, top +35.6 ps / 0, flat +7.4 ps / 0 | sign-off slack hs-e2 and top-r6; checks-flat on top-r6 |
 | setup, shift, SS | met | partition +626 ps, top +547.8 ps, flat +643.6 ps | same |
 | hold WNS, FF | met | partition +10.0 ps, top +9.9 ps, flat +7.1 ps (TT +15.6, SS +23.6) | same |
 | `core_clk` insertion | at most 600 ps | 486.4 ps through the hierarchy at SS; partition 303.4 ps alone | checks-flat on top-r6; checks-hbf_subarray |
 | `dfe_clk` insertion | at most 350 ps | 102.0 ps through the hierarchy; partition 76.9 ps | same |
 | skew in a partition / across the hierarchy | 80 / 100 ps | 56.3 ps / 88.0 ps; the top's own registers 87.6 ps | checks-flat and checks-bohol_hbf on top-r6 |
-| scheduled offsets | within 120 ps, measured within 15 ps of plan | weight SRAMs -63.2 to -53.0 ps against -60 from the hierarchy's mean, -68.5 to -58.3 ps from the top's registers | checks-flat and checks-bohol_hbf on top-r6 |
+| scheduled offsets | within 120 ps, measured within 15 ps of plan | six weight SRAM clocks, -68.5 to -58.3 ps against -60 from the top's registers, -63.2 to -53.0 ps from the hierarchy's mean; one row per pin in runs/skew_table.csv | checks-bohol_hbf and checks-flat, clean build |
 | port registers against the mean arrival | 5% of the period (50 ps), sign-off's clocks check | partition 24.3 ps, top 39.0 ps | sign-off clocks, hs-e2 and top-r6 |
 | clock-pin slew at TT | 60 ps | partition 31.5 ps, top 47.2 ps | sign-off clocks |
 | data slew at SS | 320 ps | partition met; top 301.0 ps | sign-off electrical |
@@ -61,14 +72,14 @@ name the run that made them; runs/ holds each run's record.
 | router DRC, deck DRC, LVS | none | 0 at both levels | sign-off routing, drc, lvs |
 | scan shift | every chain | 23 of 23 chains through the final netlists at 200 MHz | checks-bohol_hbf on top-r6 |
 | four-state reset | no unknown control output | 19 outputs known after reset, RTL and netlists | checks-bohol_hbf on top-r6 |
-| cells | 106,000 placed instances planned | 161,242 placed cells (4 x 39,032 and 5,114 of the top's own); 141,352 synthesized | cell_mix on hs-e2 and top-r6 |
+| cells | plan corrected from synthesis: 34,562 a partition, 3,020 at the top, 141,268 in all (the plan said 24,000, 10,000, about 106,000) | 161,242 routed cells (4 x 39,032 and 5,114 of the top's own) | unit_size.py and cell_mix on the clean build; specification, Size |
 | power on the workload | | partition 35.2 mW, whole block 177.7 mW | sign-off power, hs-e2 and top-r6 |
 
-What is open: no sign-off item or own check. `make signoff` has not been run
-from a clean checkout at the current commit. Power and IR drop rest on the
-SRAMs' typical-only view and are estimates. Four surviving mutants are
-argued equivalent in runs/mutants.rst rather than proved, and one more was
-proved so on a copy of its module.
+What is open: the two items in signoff/pending, the partition's views
+against its layout and the partition budgets in the flat run
+(runs/clean-build.rst). Power and IR drop rest on the SRAMs' typical-only
+view and are estimates. The proof of top mutant 113 leaves out core resets
+after start-up, and that of top 13 shift mode (runs/mutants.rst).
 
 Layout of the repository
 ------------------------
@@ -93,7 +104,7 @@ Building
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` (ASAP7 platform), Yosys
-with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11
+with `read_slang`, SymbiYosys with Yices, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11
 with pytest. `make help` lists the targets; stages rerun only when the content
 of their inputs changes.
 
@@ -109,6 +120,7 @@ of their inputs changes.
 | `make cts-bohol_hbf`, `route-bohol_hbf`, `final-bohol_hbf` | the top's clock tree, routing and GDS on the routed partition |
 | `make checks-hbf_subarray`, `checks-bohol_hbf`, `checks-flat` | our own checks of the routed levels and the flat hierarchy (build/checks/) |
 | `make signoff` | every level from the sources to GDS, both sign-off runs with `--record`, and the checks |
+| `make proofs` | equivalence proofs of the mutants that the testbench cannot catch (formal/) |
 | `make ci` | the test command below |
 
 Test command
@@ -118,5 +130,6 @@ Test command
 
 This runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the partition through global placement with its placement and
-floorplan checks, and `signoff run --early` on both levels. `.ci/run` installs
+floorplan checks, the equivalence proofs of the surviving mutants (`make proofs`,
+SymbiYosys with Yices), and `signoff run --early` on both levels. `.ci/run` installs
 pytest and calls it.
