@@ -189,6 +189,7 @@ $(CHECKS)/flat/risk_paths_%.rpt: $(CHECKS)/liberty/copied FORCE
 $(CHECKS)/flat/correlation.rpt: $(CHECKS)/liberty/copied FORCE
 	$(call run_check,$(PYTHON) scripts/flat_correlation.py --mode func --mode shift \
 	  --partition-signoff $(PARTITION_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
+	  --flat-top-netlist $(FLAT_TOP_NETLIST) $(if $(FLAT_TOP_SPEF),--flat-top-spef $(FLAT_TOP_SPEF)) \
 	  --flat-liberty-ss '$(call kit_libs,SS,$(CHECKS)/liberty) $(MACRO_LIBS)' \
 	  --flat-liberty-ff '$(call kit_libs,FF,$(CHECKS)/liberty) $(MACRO_LIBS)' --work $(@D)/correlation)
 

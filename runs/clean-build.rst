@@ -142,7 +142,12 @@ Flat against hierarchical timing
 and hold (FF) endpoints of sign-off with the flat run. They agree: the
 largest difference is 2.6 ps for the partition (setup, u_subarray3's
 weighting products) and 5.0 ps for the top, with none over 10 ps in either
-mode. The partition's port budgets do not hold on the other side in five
+mode. The level sessions, on sign-off's netlist, SPEF and constraints as
+read, reproduce sign-off's slack to 0.00 ps. A run of the 100 worst
+endpoints (func only) reaches the top's endpoints at the partition's view
+pins from rank 68 on, and 14 of them differ by over 10 ps, the flat run
+worse by up to 29.9 ps (``mod_smp_first``, still 52.0 ps of slack flat).
+That is the derate that the views leave out (below). The partition's port budgets do not hold on the other side in five
 groups:
 
 .. list-table::

@@ -304,6 +304,13 @@ def compare_endpoints(mode, level, check, chosen, ours, flat, threshold, misses)
 # budget + (own required - own mean) - (flat required - flat mean). Both
 # required times count the clock's setup uncertainty, so it cancels. The
 # hold side takes the earliest arrival and the hold required time alike.
+# We measure at the loads and the driver rather than at the partition's pin,
+# because a hierarchical pin has no timing node in sta, and because the
+# partition's own run adds its driving cell and wire after the budget.
+
+def delay_values(delays):
+    return {port: (entry["direction"], entry["clock"], entry.get("max"), entry.get("min")) for port, entry in delays.items()}
+
 
 def group_of(port, direction):
     for name, way, pattern in GROUPS:
@@ -312,8 +319,9 @@ def group_of(port, direction):
     return None
 
 
-def budget_use(mode, ports, own, flat, side, periods):
-    """{port: (used ps, copy, flat need ps)} and {port: reason} for those that can't be measured."""
+def budget_use(ports, own, flat, side, periods):
+    """{port: (used ps, copy, flat need ps)}, and {port: (reason, whether the flat run is short)} for those that
+    can't be measured."""
     used, unmeasured = {}, {}
     for port, entry in ports.items():
         budget = entry[side]
@@ -329,41 +337,43 @@ def budget_use(mode, ports, own, flat, side, periods):
             if entry["direction"] == "input":
                 pins = own.pins.get(port)
                 if not pins:
-                    unmeasured[port] = "drives nothing inside the partition"
+                    unmeasured[port] = ("drives nothing inside the partition", False)
                     break
                 mine = own.arrivals.get(("-", port), {})
                 theirs = flat.arrivals.get((copy, port), {})
                 for pin in pins:
                     for edge in (1, 2):
-                        a = mine.get(pin, (None, None, None))[edge]
-                        b = theirs.get(f"{copy}/{pin}", (None, None, None))[edge]
-                        if a is not None and b is not None:
-                            shares.append(budget + (b - flat_mean) - (a - own_mean))
+                        own_arrival = mine.get(pin, (None, None, None))[edge]
+                        flat_arrival = theirs.get(f"{copy}/{pin}", (None, None, None))[edge]
+                        if own_arrival is not None and flat_arrival is not None:
+                            shares.append(budget + (flat_arrival - flat_mean) - (own_arrival - own_mean))
                 if not shares:
-                    unmeasured[port] = (f"no {clock} data reaches its loads in the partition's run" if not any(
-                        value is not None for row in mine.values() for value in row[1:]) else
-                        f"no {flat_clock(clock, copy)} data reaches its loads in {copy}")
+                    if any(value is not None for row in mine.values() for value in row[1:]):
+                        unmeasured[port] = (f"no {flat_clock(clock, copy)} data reaches its loads in {copy}", True)
+                    else:
+                        unmeasured[port] = (f"no {clock} data reaches its loads in the partition's run", False)
                     break
                 share = max(shares) if side == "max" else min(shares)
                 need = None
             else:
                 for edge in ("rise", "fall"):
-                    a = own.requireds.get(("-", port, edge))
-                    b = flat.requireds.get((copy, port, edge))
-                    if a is None or b is None:
+                    own_point = own.requireds.get(("-", port, edge))
+                    flat_point = flat.requireds.get((copy, port, edge))
+                    if own_point is None or flat_point is None:
                         continue
                     # required = arrival + slack for setup, arrival - slack for hold
                     sign = 1 if side == "max" else -1
-                    own_required = a[2] + sign * a[3]
-                    flat_required = b[2] + sign * b[3]
-                    period = periods.get(b[4].rstrip("0123456789") if b[4].startswith("dfe_clk") else b[4])
+                    own_required = own_point[2] + sign * own_point[3]
+                    flat_required = flat_point[2] + sign * flat_point[3]
+                    period = periods.get(re.sub(r"^dfe_clk\d$", "dfe_clk", flat_point[4]))
                     flat_need = None if period is None or side == "min" else period + flat_mean - flat_required
                     shares.append((budget + (own_required - own_mean) - (flat_required - flat_mean), flat_need))
                 if not shares:
                     mine = [own.requireds.get(("-", port, edge)) for edge in ("rise", "fall")]
-                    unmeasured[port] = ("no timed path to it in the partition's run (a false path or a constant)"
-                                        if mine == [None, None] else
-                                        f"no timed path through it in {copy}")
+                    if mine == [None, None]:
+                        unmeasured[port] = ("no timed path to it in the partition's run (a false path or a constant)", False)
+                    else:
+                        unmeasured[port] = (f"no timed path through it in {copy}", True)
                     break
                 share, need = max(shares, key=lambda item: item[0]) if side == "max" else min(shares, key=lambda item: item[0])
             if port not in used or (share > used[port][0] if side == "max" else share < used[port][0]):
@@ -371,6 +381,12 @@ def budget_use(mode, ports, own, flat, side, periods):
         if port in unmeasured:
             used.pop(port, None)
     return used, unmeasured
+
+
+def listing(found):
+    """The ports of (excess, port, copy) rows, worst first."""
+    names = [f"{port} by {excess:.1f}" for excess, port, _ in sorted(found, reverse=True)]
+    return ", ".join(names[:6]) + (f" and {len(names) - 6} more" if len(names) > 6 else "")
 
 
 def budget_table(mode, ports, setup_use, hold_use, misses):
@@ -401,7 +417,7 @@ def budget_table(mode, ports, setup_use, hold_use, misses):
                 excess, name, where = max(over)
                 verdict.append(f"setup over by {excess:.1f}")
                 misses.append(f"{group} ({mode}): {name} in {where} uses {setup_use[name][0]:.1f} ps of its "
-                              f"{members[name]['limit_max']:.0f} ps budget at SS, {len(over)} ports over")
+                              f"{members[name]['limit_max']:.0f} ps budget at SS; over: {listing(over)}")
             print(f"FIGURE budget_used_{group}_{mode}_ps {share:.1f}")
         else:
             line += f"{'-':>8} {'-':>8}  {'-':<34} "
@@ -415,7 +431,7 @@ def budget_table(mode, ports, setup_use, hold_use, misses):
                 excess, name, where = max(under)
                 verdict.append(f"hold under by {excess:.1f}")
                 misses.append(f"{group} ({mode}): {name} in {where} is at {hold_use[name][0]:.1f} ps against its "
-                              f"minimum {members[name]['limit_min']:.0f} ps at FF, {len(under)} ports under")
+                              f"minimum {members[name]['limit_min']:.0f} ps at FF; under: {listing(under)}")
             print(f"FIGURE budget_hold_used_{group}_{mode}_ps {share:.1f}")
             print(f"FIGURE budget_hold_{group}_{mode}_ps {max(minimums):.1f}")
         else:
@@ -431,7 +447,7 @@ def budget_table(mode, ports, setup_use, hold_use, misses):
 
 def run_mode(args, mode, work, misses):
     partition_dir, top_dir = Path(args.partition_signoff), Path(args.top_signoff)
-    levels = {PARTITION: partition_dir} if args.without_top else {PARTITION: partition_dir, TOP: top_dir}
+    levels = {PARTITION: partition_dir, TOP: top_dir}
     chosen, signoff_worst = {}, {}
     for level, folder in levels.items():
         need_file(folder / "layout" / "final.v")
@@ -452,9 +468,8 @@ def run_mode(args, mode, work, misses):
     budget_file = partition_dir / "timing" / mode / "SS" / "effective.sdc"
     periods, delays = read_constraints(budget_file)
     # The reference register may differ between corners, the delays may not
-    values = lambda table: {port: (entry["direction"], entry["clock"], entry.get("max"), entry.get("min"))
-                            for port, entry in table.items()}
-    if values(read_constraints(partition_dir / "timing" / mode / "FF" / "effective.sdc")[1]) != values(delays):
+    fast = read_constraints(partition_dir / "timing" / mode / "FF" / "effective.sdc")[1]
+    if delay_values(fast) != delay_values(delays):
         raise Failure(f"the partition's port delays at FF differ from those in {budget_file}")
     ports = {}
     for port, entry in delays.items():
@@ -503,8 +518,9 @@ def run_mode(args, mode, work, misses):
         top_spef = args.flat_top_spef or top_dir / "parasitics" / f"{corner}.spef"
         settings = {"FC_ROLE": "flat", "FC_MODE": mode, "FC_DELAY": side, "FC_TOP": TOP,
                     "FC_LIBERTY": (args.flat_liberty_ss if corner == "SS" else args.flat_liberty_ff).split(),
-                    "FC_NETLISTS": [args.flat_top_netlist or top_dir / "layout" / "final.v", partition_dir / "layout" / "final.v"],
-                    "FC_SPEF": [top_spef] + [f"{copy}={partition_dir / 'parasitics' / (corner + '.spef')}" for copy in COPIES],
+                    "FC_NETLISTS": [args.flat_top_netlist or top_dir / "layout" / "final.v",
+                                    partition_dir / "layout" / "final.v"],
+                    "FC_SPEF": [top_spef] + [f"{copy}={partition_dir / 'parasitics' / f'{corner}.spef'}" for copy in COPIES],
                     "FC_SDC": FLAT_SDC, "FC_PARTITIONS": COPIES, "FC_ENDPOINTS": endpoints, "FC_PORTS": flat_ports,
                     "FC_SKIP_CELLS": SKIP_CELLS}
         results[("flat", check)] = Timing(run_session(f"flat_{mode}_{corner}", work, settings, args.reuse))
@@ -530,19 +546,19 @@ def run_mode(args, mode, work, misses):
         print(f"  {line}")
 
     # Port budgets
-    setup_use, setup_unmeasured = budget_use(mode, ports, results[(PARTITION, "setup")], results[("flat", "setup")],
+    setup_use, setup_unmeasured = budget_use(ports, results[(PARTITION, "setup")], results[("flat", "setup")],
                                              "max", periods)
-    hold_use, hold_unmeasured = budget_use(mode, ports, results[(PARTITION, "hold")], results[("flat", "hold")],
+    hold_use, hold_unmeasured = budget_use(ports, results[(PARTITION, "hold")], results[("flat", "hold")],
                                            "min", periods)
     budget_table(mode, ports, setup_use, hold_use, misses)
     for label, unmeasured in (("setup", setup_unmeasured), ("hold", hold_unmeasured)):
         reasons = {}
         for port, reason in unmeasured.items():
             reasons.setdefault(reason, []).append(port)
-        for reason, names in sorted(reasons.items()):
+        for (reason, flat_short), names in sorted(reasons.items()):
             shown = ", ".join(sorted(names)[:8]) + (f" and {len(names) - 8} more" if len(names) > 8 else "")
             print(f"not measured ({label}): {shown}: {reason}")
-            if "in u_subarray" in reason:
+            if flat_short:
                 misses.append(f"{len(names)} ports not measured in the flat run ({label}): {reason}")
 
 
@@ -564,7 +580,6 @@ def main():
     parser.add_argument("--threshold", type=float, default=10.0, help="differences over this are listed, in ps")
     parser.add_argument("--retime-tolerance", type=float, default=0.5, help="in ps")
     parser.add_argument("--reuse", action="store_true", help="take the rows of sessions that an earlier run finished")
-    parser.add_argument("--without-top", action="store_true", help="leave the top out, which fails the check")
     args = parser.parse_args()
 
     groups = [name for name, _, _ in GROUPS]
@@ -585,8 +600,6 @@ def main():
             run_mode(args, mode, work / mode, misses)
     except Failure as failure:
         fail(str(failure))
-    if args.without_top:
-        misses.append("the top level was left out")
     if misses:
         print(f"\n{len(misses)} failures:")
         for miss in misses:
