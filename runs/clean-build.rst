@@ -147,7 +147,7 @@ read, reproduce sign-off's slack to 0.00 ps. A run of the 100 worst
 endpoints (func only) reaches the top's endpoints at the partition's view
 pins from rank 68 on, and 14 of them differ by over 10 ps, the flat run
 worse by up to 29.9 ps (``mod_smp_first``, still 52.0 ps of slack flat).
-That is the derate that the views leave out (below). The partition's port budgets do not hold on the other side in five
+That is the derate that the views leave out (above). The partition's port budgets do not hold on the other side in five
 groups:
 
 .. list-table::
