@@ -25,6 +25,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   PROJECT_ROOT=$(ROOT) LEVEL_BUILD=$(BUILD)/$(1) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(2) PARTITION_VIEWS=$(TOP_VIEWS_DIR) \
+  PARTITION_FLOW_VIEWS=$(TOP_FLOW_VIEWS) \
   OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -32,15 +33,19 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 
 # The top is synthesized on the partition's views, and every top stage
 # follows their content: the routed partition's, or with TOP_VIEWS=placed
-# the placed one's
+# the placed one's. The top's flow reads the routed partition's budget views
+# (flow/scripts/view_patch.py), which hold each partition port to its
+# budget; sign-off and our checks read its sign-off views beside them.
 ifeq ($(TOP_VIEWS),placed)
 TOP_VIEWS_DIR := $(BUILD)/hbf_subarray/views_placed
+TOP_FLOW_VIEWS := $(TOP_VIEWS_DIR)/hbf_subarray
 TOP_VIEWS_STAMP := $(BUILD)/hbf_subarray/stamps/abstract.done
 else
 TOP_VIEWS_DIR := $(BUILD)/hbf_subarray/views
+TOP_FLOW_VIEWS := $(TOP_VIEWS_DIR)/budget/hbf_subarray
 TOP_VIEWS_STAMP := $(BUILD)/hbf_subarray/stamps/views.done
 endif
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS_DIR)/hbf_subarray,.lef _slow.lib _typ.lib _fast.lib)
+TOP_VIEW_FILES := $(TOP_VIEWS_DIR)/hbf_subarray.lef $(addprefix $(TOP_FLOW_VIEWS),_slow.lib _typ.lib _fast.lib)
 
 # Inputs of each stage
 synth_inputs = designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc \
@@ -161,7 +166,9 @@ cts_inputs = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl constraint
 $(eval $(call stage_hash,hbf_subarray,cts,$(cts_inputs),Clock tree))
 $(eval $(call stage_hash,hbf_subarray,route,flow/scripts/route_prepare.tcl flow/scripts/vt_recover.tcl,Routing))
 $(eval $(call stage_hash,hbf_subarray,final,/dev/null,Finishing))
-$(eval $(call stage_hash,hbf_subarray,views,flow/scripts/write_views.tcl,Views))
+views_inputs = flow/scripts/write_views.tcl flow/scripts/view_patch.py scripts/view_check.tcl \
+  scripts/sta_util.tcl constraints/hbf_subarray.sdc
+$(eval $(call stage_hash,hbf_subarray,views,$(views_inputs),Views))
 
 # Clock tree, with setup and hold repair in its POST_CTS_TCL
 $(BUILD)/hbf_subarray/stamps/cts.done: $(BUILD)/hbf_subarray/stamps/place.done \
@@ -198,14 +205,48 @@ $(BUILD)/hbf_subarray/stamps/final.done: $(BUILD)/hbf_subarray/stamps/eco.done \
 	$(call orfs,hbf_subarray,$(NUM_CORES)) do-finish do-gds
 	touch $@
 
-# Views of the routed partition for the top, one corner per session
+# Views of the routed partition for the top, one corner per session:
+# write_timing_model's view with the port budgets (write_views.tcl), then
+# the layout and that view timed in both modes under the partition's
+# constraints (view_check.tcl, which stops there with VC_MEASURE_ONLY), and
+# from those timings the sign-off view with derates, early clock-to-output
+# and the reset bound, and the budget view for the top's flow
+# (view_patch.py). The layout is timed on the flow's own extraction, which
+# write_views.tcl reads too.
+VIEWS := $(BUILD)/hbf_subarray/views
+VIEW_SEQ_LIBS := $(BUILD)/checks/liberty
+# Ports that the budget views leave as they are, set with the views'
+# settings in config.mk, which the stage's hash reads
+view_budget_keep := $(shell sed -n 's/^export VIEW_BUDGET_KEEP *= *//p' flow/hbf_subarray/config.mk)
+view_kit_slow := SS
+view_kit_typ := TT
+view_kit_fast := FF
+view_measure = env VC_LIBERTY='$(call kit_libs,$(view_kit_$(1)),$(VIEW_SEQ_LIBS)) $(MACRO_LIBS)' \
+  VC_NETLIST=$(call results,hbf_subarray)/6_final.v VC_SPEF=$(call results,hbf_subarray)/6_final.spef \
+  VC_VIEW=$(VIEWS)/plain/hbf_subarray_$(1).lib VC_SDC=constraints/hbf_subarray.sdc \
+  VC_CORNER=$(view_kit_$(1)) VC_WORK=$(VIEWS)/measure_$(1) VC_MEASURE_ONLY=1 \
+  sta -no_splash -threads 4 -exit scripts/view_check.tcl > $(VIEWS)/measure_$(1).log 2>&1
+
 $(BUILD)/hbf_subarray/stamps/views.done: $(BUILD)/hbf_subarray/stamps/final.done \
-    $(BUILD)/hbf_subarray/stamps/views.hash
+    $(BUILD)/hbf_subarray/stamps/views.hash $(VIEW_SEQ_LIBS)/copied
+	rm -rf $(VIEWS)/plain $(VIEWS)/budget $(VIEWS)/measure_*
 	for corner in slow typ fast; do \
 	  $(call orfs,hbf_subarray,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=write_views_$$corner CORNERS=$$corner VIEW_SOURCE=6_final \
-	    VIEW_SPEF=$(call results,hbf_subarray)/6_final.spef \
-	    VIEW_DIR=$(BUILD)/hbf_subarray/views || exit 1; \
+	    VIEW_SPEF=$(call results,hbf_subarray)/6_final.spef VIEW_DIR=$(VIEWS) \
+	    VIEW_LIB=$(VIEWS)/plain/hbf_subarray_$$corner.lib || exit 1; \
+	done
+	$(call view_measure,slow) & slow=$$!; $(call view_measure,typ) & typ=$$!; \
+	  $(call view_measure,fast) & fast=$$!; status=0; \
+	  for pid in $$slow $$typ $$fast; do wait $$pid || status=1; done; \
+	  if [ $$status -ne 0 ]; then tail -n 3 $(VIEWS)/measure_*.log; exit 1; fi
+	mkdir -p $(VIEWS)/budget
+	for corner in slow typ fast; do \
+	  $(PYTHON) flow/scripts/view_patch.py --plain $(VIEWS)/plain/hbf_subarray_$$corner.lib \
+	    --measure $(VIEWS)/measure_$$corner --budgets $(VIEWS)/hbf_subarray_$$corner.budgets \
+	    --out $(VIEWS)/hbf_subarray_$$corner.lib --budget-out $(VIEWS)/budget/hbf_subarray_$$corner.lib \
+	    --keep $(foreach pattern,$(view_budget_keep),'$(pattern)') \
+	    > $(VIEWS)/view_patch_$$corner.rpt || exit 1; \
 	done
 	touch $@
 

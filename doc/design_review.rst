@@ -207,12 +207,12 @@ is marked so.
        clock-to-output (up to 103.6 ps late for hold), and give the reset
        ports' bound 245 ps of room that the layout does not have.
      - serious
-     - None yet in the views. The flat run times the hierarchy with the
-       partition's netlist and meets setup and hold, so the built block is
-       not affected. The views must be corrected before hand-off, and the
-       miss stands in signoff/pending.
-     - ``scripts/view_check.tcl`` in ``make checks-hbf_subarray``, FAIL at
-       SS, TT and FF (runs/clean-build.rst)
+     - The views step times the layout and the uncorrected view and moves
+       each arc by the difference, delay arcs divided by the top's derate,
+       and gives each output an early clock-to-output arc. The top is
+       rebuilt on the corrected views.
+     - ``scripts/view_check.tcl`` in ``make checks-hbf_subarray``, PASS at
+       SS, TT and FF with 1,206 figures each (runs/hs-v1.rst)
    * - DR-22
      - The requirements' known-risk paths were not reported by name, and
        the specification still planned early offsets for the first two.

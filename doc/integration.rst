@@ -20,7 +20,9 @@ Each level is built by ``make`` under ``build/LEVEL/``: ``make
 final-hbf_subarray views-hbf_subarray`` and ``make final-bohol_hbf`` write
 the GDS, database, netlist and SPEF to ``build/LEVEL/results/asap7/LEVEL/base/``
 (``6_final.*``), and the partition's LEF and Liberty to
-``build/hbf_subarray/views/``. ``make checks-LEVEL`` writes the skew table to
+``build/hbf_subarray/views/``. The budget views in ``views/budget/`` hold the
+partition's ports to their budgets for the top's own flow and are not for
+integration. ``make checks-LEVEL`` writes the skew table to
 ``build/checks/LEVEL/skew_table.csv``. None of these is committed.
 
 ==========  ============================================================================
@@ -28,7 +30,9 @@ view        content, for ``bohol_hbf`` and ``hbf_subarray``
 ==========  ============================================================================
 GDS         final layout
 LEF         abstract with pins and obstructions
-Liberty     timing model at the slow, typical and fast corners, one corner a file
+Liberty     timing model at the slow, typical and fast corners, one corner a file, with the
+            partition's derates in its checks and a late and an early clock-to-output arc for
+            each output (the early one has ``when`` on its clock pin)
 netlist     routed Verilog netlist with scan
 SPEF        extracted parasitics for each corner
 SDC         constraints for the ``func`` and ``shift`` modes, from ``constraints/``

@@ -450,6 +450,43 @@ port                dir  width  clock    edge   meaning
 ``lane_valid``      out  1      dfe      south  one sample in this cycle
 ==================  ===  =====  =======  =====  ==============================================
 
+Partition views and budgets
+---------------------------
+
+The top is built and signed off on Liberty views of the routed partition,
+one file a corner, each written in a session with that corner alone. OpenSTA's
+``write_timing_model`` times the partition without its 5% derates, keeps
+only the latest clock-to-output of each output, and subtracts the clock's
+delay from the reset ports' bound, which ignores clock latency. Left like
+that, the slow view's input setup was up to 28.9 ps optimistic and its
+clock-to-output up to 103.6 ps late for hold.
+
+We therefore time the layout and the uncorrected view under the
+partition's constraints in both modes and move each arc by the difference
+(``flow/scripts/view_patch.py``). Checks take the difference as it is. The
+top derates a view's delay arcs like any cell's, so their correction is
+divided by the derate. Each output gets a second, early clock-to-output arc.
+It is conditioned on its clock pin (``when``), which is true after the
+rising edge, because OpenSTA keeps only one of two unconditioned arcs
+between the same pins. The corrections are constants found at the
+constraints' input slew and output load, and the shape of each table over
+load stays that of ``write_timing_model``.
+
+The same step writes a second set, the budget views, which only the top's
+flow reads. In them every partition port is held to its budget at that
+corner. An input must arrive by the budget's arrival and not before its
+minimum, and an output is taken to change as late as its budget allows and
+as early as its minimum delay allows. A figure of the layout that is
+already worse than the budget stays. The top is then repaired against the
+budgets that the partition was signed off with, not against the
+partition's own slack. Sign-off and our checks read the corrected views.
+
+The lane outputs are left out of the budget views. The top has no register
+on ``dfe_clk``, so its own lane budget counts from the clock port's edge,
+about 94 ps before the partition's mean ``dfe_clk`` arrival, and a lane
+output held to the partition's budget could never meet it. The flat run
+counts both from the partition's registers and judges the lane budget.
+
 Floorplan
 ---------
 

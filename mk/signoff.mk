@@ -149,7 +149,7 @@ flat_timing := $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(CHEC
 # 'when' condition once SE is held at 1, which leaves every gated register
 # untimed in shift mode. The flat run reads copies of the kit's SEQ
 # Liberty without the condition.
-$(CHECKS)/liberty/copied:
+%/liberty/copied:
 	mkdir -p $(@D)
 	for lib in $(KIT_LIB)/asap7sc7p5t_SEQ_{RVT,LVT,SLVT}_{SS,TT,FF}_nldm_220123.lib; do \
 	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(@D)/$$(basename $$lib) || exit 1; \

@@ -11,6 +11,9 @@
 #   VC_CORNER    corner name for the printout
 #   VC_WORK      folder for the wrapper netlist, the SDC copies and the logs
 #   VC_THREADS   threads of each session (default 4)
+#   VC_MEASURE_ONLY  with 1, time both sides and stop: the flow's view
+#                step (flow/scripts/view_patch.py) reads the timings from
+#                VC_WORK and corrects the view from them
 #
 # Each side is timed in a session of its own, since the view's cell and the
 # layout's module share a name: the script runs itself again in sta with
@@ -509,6 +512,10 @@ if {[catch {
   }
   foreach mode $modes {
     dict set view_runs $mode [run_session view $mode]
+  }
+  if {[setting VC_MEASURE_ONLY 0]} {
+    puts "timings of both sides in $work, nothing compared"
+    exit 0
   }
 
   # Clock arrivals

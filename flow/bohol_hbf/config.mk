@@ -10,8 +10,13 @@ FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow/scripts
 LEVEL_BUILD  ?= $(PROJECT_ROOT)/build/bohol_hbf
 
 # Partition views, from its routed database (or its placed one, for CI's
-# early top), and its layout
+# early top), and its layout. The top is built on the budget views, in which
+# every partition port is held to the partition's port budget
+# (flow/scripts/view_patch.py): the top then meets the budgets that the
+# partition was signed off with, not only the partition's own slack.
+# Sign-off reads the partition's sign-off views.
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/hbf_subarray/views
+PARTITION_FLOW_VIEWS ?= $(PARTITION_VIEWS)/budget/hbf_subarray
 PARTITION = $(PARTITION_VIEWS)/hbf_subarray
 PARTITION_GDS = $(PROJECT_ROOT)/build/hbf_subarray/results/asap7/hbf_subarray/base/6_final.gds
 SRAM_LEF  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -38,14 +43,14 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # The partition is a Liberty cell here. The rest of its RTL is still
 # parsed, and the register file must be known for that.
 export ADDITIONAL_LEFS     = $(SRAM_LEF) $(PARTITION).lef
-export ADDITIONAL_LIBS     = $(SRAM_LIB) $(PARTITION)_slow.lib \
+export ADDITIONAL_LIBS     = $(SRAM_LIB) $(PARTITION_FLOW_VIEWS)_slow.lib \
                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Timing corners: the SRAM has a typical view only, the partition one view
 # a corner
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION)_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION)_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_FLOW_VIEWS)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_FLOW_VIEWS)_fast.lib
 
 # Floorplan: outline, macros and pins come from floorplan.py
 -include $(LEVEL_BUILD)/floorplan/outline.mk

@@ -93,3 +93,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
+# The top has no register on dfe_clk, so its lane budget counts from the
+# clock port's edge, about 94 ps before our mean dfe_clk register arrival.
+# Held to our lane budget, the lane outputs could not meet the top's (67.9 ps
+# short after the top's tree in run top-r7), so the top's budget views keep
+# their arcs as they are and the flat run judges the lane budget.
+export VIEW_BUDGET_KEEP = lane_*

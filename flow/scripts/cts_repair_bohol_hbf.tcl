@@ -98,11 +98,14 @@ proc ::any_slow_arrival { pin_name } {
   return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] slow]]
 }
 
-# Constraints with the tree built
-# Port budgets now count from the mean register arrival. SDC_FILE is gone
-# by this stage, so the flow passes the level's SDC as LEVEL_SDC.
+# Constraints, with port budgets from the clock ports for now
+# The budgets' reference registers are chosen once the tree below is
+# complete. Chosen here, before the spine and the register tree's delay,
+# the reference lay 60 ps after the top's mean register arrival at SS (run
+# top-r7). SDC_FILE is gone by this stage, so the flow passes the level's
+# SDC as LEVEL_SDC.
 estimate_parasitics -placement
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -604,6 +607,23 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 utl::info FLW 948 "cts_repair: $output_count partition output nets buffered beside their pin"
+
+# Constraints with the tree built
+# Port budgets now count from the mean register arrival. The first reading
+# set no reference register, so the helper lets these input delays replace
+# those.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach key [lsort [array names ::clock_arrival::chosen core_clk,*]] {
+  set pin_name [join [lrange [split $key ,] 1 end] ,]
+  if { [catch { slow_arrival $pin_name core_clk } arrival] } {
+    utl::error FLW 964 "cts_repair: no arrival at the budgets' reference $pin_name: $arrival"
+  }
+  utl::info FLW 963 [format "cts_repair: core_clk budgets count from %s at %.1f ps, registers' mean %.1f ps" \
+    $pin_name $arrival [mean_clock_arrival core_clk slow]]
+}
 
 # Setup and hold repair
 # The kit's hold buffers (HB1xp67 to HB4xp67) give more delay for their
