@@ -60,3 +60,28 @@ define_pdn_grid -name {srams} -voltage_domains {CORE} -macro \
 add_pdn_stripe -grid {srams} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {1.0}
 add_pdn_connect -grid {srams} -layers {M4 M5}
 add_pdn_connect -grid {srams} -layers {M5 M6}
+
+# Rows beside the partitions
+# The core grid's straps stop about 1.5 um from each partition, so the
+# rails of the two rows beyond its halo meet no strap and are fed from the
+# die's edges only. A clock buffer there dropped VSS by 117 mV (run
+# top-r7), so these rows take no cell.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set band [expr { 2 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+set bands {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "hbf_subarray" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if { $halo == "NULL" } {
+    utl::error FLW 965 "pdn: [$inst getName] has no halo"
+  }
+  lappend bands [expr { [$box yMax] + [$halo yMax] }] [expr { [$box yMin] - [$halo yMin] - $band }]
+}
+foreach low [lsort -unique -integer $bands] {
+  odb::dbBlockage_create $block [$core xMin] $low [$core xMax] [expr { $low + $band }]
+}
+utl::info FLW 966 "pdn: [llength [lsort -unique $bands]] bands of two rows beside the partitions take no cell"
