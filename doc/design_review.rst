@@ -4,7 +4,7 @@ Bohol-HBF design review
 Before design work the plan was reviewed against the requirements. The review
 worked concrete cases through the plan and kept only faults it could show.
 DR-1 to DR-13 come from that review, DR-14 to DR-19 from a second review
-of the revised plan, and DR-20 to DR-25 from a review of the signed-off
+of the revised plan, and DR-20 to DR-28 from a review of the signed-off
 levels for hand-off. Every fix is part of the specification.
 
 Testbench runs are named by their plusargs. They are all in
@@ -244,6 +244,33 @@ is marked so.
      - Each of the five is proved equivalent by k-induction on a miter of its module
        and a mutated copy, under the interface's input rules.
      - ``make proofs`` in CI, 5 of 5 proved (runs/mutants.rst)
+   * - DR-26
+     - The top's flow chose the reference registers of its port budgets
+       before its spine and register-tree delay were built, so its repair
+       worked to budgets that counted from a register chosen on another
+       tree.
+     - minor
+     - The constraints are read again, with the tree built, just before
+       repair. Sign-off reads them afresh on the final database and was not
+       affected.
+     - ``cts_repair_bohol_hbf.tcl`` reports the reference against the mean
+       (runs/top-r7.rst, runs/top-r8.rst)
+   * - DR-27
+     - The two levels' lane budgets do not add up in the top's own timing.
+       The top has no register on ``dfe_clk``, so its lane budget counts
+       from the port's edge, 94 ps before the partition's mean arrival.
+     - minor
+     - The budget views keep the lane outputs' arcs, and the flat run, which
+       counts both budgets from the partition's registers, judges them.
+     - ``scripts/flat_correlation.py``, lane group (runs/top-r8.rst)
+   * - DR-28
+     - The core grid's straps stop about 1.5 um from each partition, so the
+       rails of the two rows beyond the partition's halo are fed only from
+       the die's edges. Run top-r6 had almost no current there, but in run
+       top-r7 a clock buffer on that row dropped VSS by 117 mV (16.8%).
+     - serious
+     - The top's grid script puts a placement blockage on those rows.
+     - sign-off ir (runs/top-r9.rst)
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

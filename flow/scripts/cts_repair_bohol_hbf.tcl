@@ -100,10 +100,9 @@ proc ::any_slow_arrival { pin_name } {
 
 # Constraints, with port budgets from the clock ports for now
 # The budgets' reference registers are chosen once the tree below is
-# complete. Chosen here, before the spine and the register tree's delay,
-# the reference lay 60 ps after the top's mean register arrival at SS (run
-# top-r7). SDC_FILE is gone by this stage, so the flow passes the level's
-# SDC as LEVEL_SDC.
+# complete, since the spine and the register tree's delay move the mean.
+# SDC_FILE is gone by this stage, so the flow passes the level's SDC as
+# LEVEL_SDC.
 estimate_parasitics -placement
 set ::clock_tree_built 0
 read_sdc $::env(LEVEL_SDC)
