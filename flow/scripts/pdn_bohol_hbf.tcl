@@ -65,11 +65,12 @@ add_pdn_connect -grid {srams} -layers {M5 M6}
 # The core grid's straps stop about 1.5 um from each partition, so the
 # rails of the two rows beyond its halo meet no strap and are fed from the
 # die's edges only. A clock buffer there dropped VSS by 117 mV (run
-# top-r7), so these rows take no cell.
+# top-r7), so these rows take no cell. Their taps and end caps are already
+# placed and keep their sites: the blockages cover the gaps between them.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set band [expr { 2 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
-set bands {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "hbf_subarray" } {
     continue
@@ -79,9 +80,34 @@ foreach inst [$block getInsts] {
   if { $halo == "NULL" } {
     utl::error FLW 965 "pdn: [$inst getName] has no halo"
   }
-  lappend bands [expr { [$box yMax] + [$halo yMax] }] [expr { [$box yMin] - [$halo yMin] - $band }]
+  set above [expr { [$box yMax] + [$halo yMax] }]
+  set below [expr { [$box yMin] - [$halo yMin] - 2 * $row_height }]
+  lappend rows $above [expr { $above + $row_height }] $below [expr { $below + $row_height }]
 }
-foreach low [lsort -unique -integer $bands] {
-  odb::dbBlockage_create $block [$core xMin] $low [$core xMax] [expr { $low + $band }]
+set rows [lsort -unique -integer $rows]
+
+set fixed {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] ni {FIRM FIXED LOCKED} || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box yMin] in $rows } {
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
 }
-utl::info FLW 966 "pdn: [llength [lsort -unique $bands]] bands of two rows beside the partitions take no cell"
+
+set count 0
+foreach low $rows {
+  set x [$core xMin]
+  set spans [lsort -integer -index 0 [expr { [dict exists $fixed $low] ? [dict get $fixed $low] : {} }]]
+  foreach span [concat $spans [list [list [$core xMax] [$core xMax]]]] {
+    lassign $span left right
+    if { $left > $x } {
+      odb::dbBlockage_create $block $x $low $left [expr { $low + $row_height }]
+      incr count
+    }
+    set x [expr { max($x, $right) }]
+  }
+}
+utl::info FLW 966 "pdn: [llength $rows] rows beside the partitions take no cell ($count blockages between their taps)"
