@@ -125,3 +125,7 @@ export ECO_TREE_OFFSET     = -10
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS  = $(PARTITION_GDS)
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
+
+# Views
+# The chip's views of the top are written at the typical corner too
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION)_typ.lib
