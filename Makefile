@@ -345,3 +345,7 @@ early-bohol_hbf: $(BUILD)/bohol_hbf/stamps/synth.done
 
 # Sign-off of both levels, our own checks and make signoff
 include mk/signoff.mk
+
+# Hand-off views of both levels for the chip
+.PHONY: handoff handoff-views-hbf_subarray handoff-views-bohol_hbf handoff-update handoff-compare
+include mk/handoff.mk

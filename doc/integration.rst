@@ -16,25 +16,43 @@ the south edge under that partition. The register port with ``reg_clk`` and
 Hand-off views
 --------------
 
-Each level is built by ``make`` under ``build/LEVEL/``: ``make
-final-hbf_subarray views-hbf_subarray`` and ``make final-bohol_hbf`` write
-the GDS, database, netlist and SPEF to ``build/LEVEL/results/asap7/LEVEL/base/``
-(``6_final.*``), and the partition's LEF and Liberty to
-``build/hbf_subarray/views/``. ``make checks-LEVEL`` writes the skew table to
-``build/checks/LEVEL/skew_table.csv``. None of these is committed.
+Both levels are handed off as the views below. After ``make signoff``,
+``make handoff`` collects them in ``build/handoff/LEVEL/`` with a manifest,
+``build/handoff/manifest.csv``, which gives each file's size and SHA-256, the
+commit that was built and, for each level, its run and sign-off verdict. The
+small views and the manifest are committed under ``handoff/`` from the release
+build. GDS, netlists and SPEF are not committed, so the manifest's checksums
+identify them. Each file that we generate names its generator in its first
+line.
 
-==========  ============================================================================
-view        content, for ``bohol_hbf`` and ``hbf_subarray``
-==========  ============================================================================
-GDS         final layout
-LEF         abstract with pins and obstructions
-Liberty     timing model at the slow, typical and fast corners, one corner a file
-netlist     routed Verilog netlist with scan
-SPEF        extracted parasitics for each corner
-SDC         constraints for the ``func`` and ``shift`` modes, from ``constraints/``
-skew table  every clock endpoint with a scheduled offset, its offset, the setup slack it
-            buys and the hold slack it costs
-==========  ============================================================================
+==========  ===============================================  =============================================
+view        files in ``LEVEL/``                              written by
+==========  ===============================================  =============================================
+GDS         ``LEVEL.gds``                                    the flow's final stage
+LEF         ``LEVEL.lef``                                    the views session of the routed level
+Liberty     ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``  one views session per corner (SS, TT, FF)
+netlist     ``LEVEL.v``, routed, with scan                   sign-off's export of the routed database
+SPEF        ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``    sign-off's extraction
+SDC         ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``          ``scripts/handoff_sdc.tcl``
+skew table  ``skew_table.csv``, ``skew_table_flat.csv``      ``make checks-bohol_hbf`` and ``checks-flat``
+==========  ===============================================  =============================================
+
+The skew tables list every clock pin of the top with a scheduled offset, its
+offset, the setup slack it buys and the hold slack it costs, against the top's
+own registers and across the whole hierarchy.
+
+Our own SDC in ``constraints/`` selects the mode by a variable and counts the
+port budgets from the mean clock arrival by a helper of our sign-off tool. The
+hand-off SDC has both resolved, one file a mode. Each port delay names, by
+``-reference_pin``, the register whose clock arrival is nearest the mean at
+SS, TT and FF together. Times are in ps and loads in fF. The timing models are
+written without the SDC's driving cells, because the model would count them
+into every arc. The chip's drivers take their place at the model's input slew.
+
+Sign-off compares the committed LEF, Liberty and SDC with the ones that the
+build has just written. ``make handoff-compare`` compares the committed
+manifest with a rebuilt one and explains each difference. A time stamp in a
+GDS or SPEF header is accepted, and any other change fails.
 
 Clocks and resets
 -----------------

@@ -196,7 +196,9 @@ $(CHECKS)/flat/correlation.rpt: $(CHECKS)/liberty/copied FORCE
 checks-flat: $(flat_timing) $(CHECKS)/flat/clock_tree.rpt $(flat_risk) $(CHECKS)/flat/correlation.rpt
 	$(judge_checks)
 
-# make signoff: every level from the sources to GDS, sign-off and checks
+# make signoff: every level from the sources to GDS, sign-off and checks.
+# Each level's hand-off views are written ahead of its sign-off run, which
+# compares them with the committed ones (make handoff collects the rest).
 
 # A step that fails to build ends the chain. A sign-off verdict other than
 # PASS, or a failed check, is recorded and the chain goes on, and the
@@ -230,8 +232,10 @@ signoff:
 	@echo "make signoff started $$($(now))" > $(SUMMARY)
 	$(call build_step,partition to GDS,$(BUILD)/hbf_subarray/stamps/final.done,partition_gds)
 	$(call build_step,partition views,views-hbf_subarray,partition_views)
+	$(call build_step,partition hand-off views,handoff-views-hbf_subarray,partition_handoff)
 	$(call signoff_step,hbf_subarray)
 	$(call build_step,top to GDS,final-bohol_hbf,top_gds)
+	$(call build_step,top hand-off views,handoff-views-bohol_hbf,top_handoff)
 	$(call signoff_step,bohol_hbf)
 	$(call check_step,checks-hbf_subarray)
 	$(call check_step,checks-bohol_hbf)

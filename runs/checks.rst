@@ -35,7 +35,22 @@ input or against a limit below its measured value, with these results:
        set to M7
      - ``FAIL: 1 failures, first: routing: MAX_ROUTING_LAYER is M7, the level
        routes to M6``
+   * - ``handoff_compare.py``
+     - a copy of the clean build's hand-off folder with one GDS coordinate
+       moved by 1 nm
+     - ``hbf_subarray/hbf_subarray.gds: layout changed: shapes or cells
+       differ beyond the record dates``, ``FAIL: 1 difference not explained
+       by a time stamp or header``
+   * - ``handoff_manifest.py``
+     - the same copy with the GDS record dates changed, against the clean
+       build's sign-off reports
+     - ``FAIL: hbf_subarray/hbf_subarray.gds is not the GDS that sign-off
+       judged``
+   * - ``handoff_sdc.tcl``
+     - the partition's database given as the top
+     - ``FAIL: the database holds hbf_subarray, not bohol_hbf``
 
 The first four ran on the databases of runs hs-r1 and top-c2 while the
 checks were brought up; the clock tree report's failure was a real miss of
-run top-r3, mended in run top-r4.
+run top-r3, mended in run top-r4. The hand-off scripts ran on the clean build
+of 43209e2, with more bad inputs listed in runs/handoff.rst.

@@ -109,3 +109,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Hand-off views, collected by make handoff and committed under handoff/
+[[rebuilt]]
+committed = "handoff/bohol_hbf/*.lef"
+built = "build/handoff/bohol_hbf/*.lef"
+
+[[rebuilt]]
+committed = "handoff/bohol_hbf/*.lib"
+built = "build/handoff/bohol_hbf/*.lib"
+
+[[rebuilt]]
+committed = "handoff/bohol_hbf/*.sdc"
+built = "build/handoff/bohol_hbf/*.sdc"

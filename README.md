@@ -120,6 +120,8 @@ of their inputs changes.
 | `make cts-bohol_hbf`, `route-bohol_hbf`, `final-bohol_hbf` | the top's clock tree, routing and GDS on the routed partition |
 | `make checks-hbf_subarray`, `checks-bohol_hbf`, `checks-flat` | our own checks of the routed levels and the flat hierarchy (build/checks/) |
 | `make signoff` | every level from the sources to GDS, both sign-off runs with `--record`, and the checks |
+| `make handoff` | after `make signoff`: the hand-off views of both levels and their manifest in build/handoff/ |
+| `make handoff-update`, `handoff-compare` | the small views and the manifest copied to handoff/ for a release commit; the committed manifest against the rebuilt one |
 | `make proofs` | equivalence proofs of the mutants that the testbench cannot catch (formal/) |
 | `make ci` | the test command below |
 
