@@ -193,9 +193,9 @@ $(BUILD)/hbf_subarray/stamps/route.done: $(BUILD)/hbf_subarray/stamps/grt.done
 eco_inputs = flow/scripts/eco_timing.tcl flow/scripts/eco_apply.tcl constraints/$(1).sdc flow/skew_schedule.csv
 $(foreach level,$(LEVELS),$(eval $(call stage_hash,$(level),eco,$(call eco_inputs,$(level)),ECO)))
 $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.hash
-	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl \
+	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl ECO_SESSION=1 \
 	  RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(BUILD)/$*/eco.rpt
-	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_apply.tcl \
+	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_apply.tcl ECO_SESSION=1 \
 	  RUN_LOG_NAME_STEM=5_5_eco_apply
 	touch $@
 

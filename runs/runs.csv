@@ -32,3 +32,5 @@ make-signoff,both,clean make signoff at 7e1b479,,,,,,,,,4 h 46 min at 8 threads;
 top-r6,bohol_hbf,GDS and sign-off,35.6,0,9.9,0,0,714,5114,16.6,ECO sets the top's mean register arrival 10 ps before the partitions'; sign-off PASS; top checks pass; flat timing met everywhere (+7.4 ps SS, +7.1 ps FF); flat skew 88.0 ps, insertion 486.4 ps, SRAMs -63.2 to -53.0 ps (match)
 clean-43209e2,both,clean make signoff at 43209e2,35.6,0,9.9,0,0,714,5114,16.6,5 h 06 min at 8 threads; both levels SIGNOFF PASS and every own check of that commit PASS; runs/signoff.csv unchanged (hs-e2 and top-r6 reproduced exactly); the later checks: view check FAIL (derates, early clock-to-output, reset bound), flat correlation agrees within 5.0 ps but five budget groups overrun, known-risk paths PASS
 handoff-43209e2,both,hand-off views of the clean build,,,,,,,,,make handoff on the clean build of 43209e2 into a scratch folder: 24 files and their manifest; the plain SDC times as sign-off's within 1.2 ps; the manifest comparison PASS on the same build and FAIL on each bad input; no view committed
+hs-v1,hbf_subarray,views,,,,,,,,,views of hs-e2 corrected from the layout (derates in checks, early clock-to-output arcs, reset bound): view check PASS at SS TT and FF (1206 figures each); budget views for the top's flow
+top-r7,bohol_hbf,GDS; sign-off stopped,-65.1,,-2.6,0,,,,,top on the budget views (flow figures against them); lane outputs 65 ps short of the top's own lane budget; sign-off slack pass with the corrected views but electrical (one slew 359 ps) clocks (port register 51.9 ps from the mean) and ir (VSS 16.8% on the row above the partitions) fail; stopped after 30 min

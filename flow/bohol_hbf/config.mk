@@ -125,6 +125,13 @@ export ECO_SLEW_LIMIT      = 320
 # register 100.4 ps after the partitions' earliest (run top-r5). The ECO
 # sets the top's mean register arrival 10 ps before the partitions'.
 export ECO_TREE_OFFSET     = -10
+# The ECO closes sign-off's own hold and slew, so it times the partitions
+# by their sign-off views. Timed through the budget views, the modulator
+# inputs' paths looked short of setup and kept their fast flavours, and
+# sign-off then found hold 4.2 ps short there at FF (run top-r8).
+ifeq ($(ECO_SESSION),1)
+override PARTITION_FLOW_VIEWS = $(PARTITION_VIEWS)/hbf_subarray
+endif
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
