@@ -637,8 +637,14 @@ repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns
 # and stops at endpoints where that much delay would break setup (hold 1.3
 # ps at u_subarray0/mod_re_ready with 357 of them). A second pass without
 # the hold buffers finishes those with the smaller delay of a plain buffer.
+#
+# The budget views hold each modulator input to both ends of the south
+# strip, which their setup and hold checks cannot both meet, and this pass
+# then left hold short there (4.2 ps at FF in sign-off, run top-r8). Hold
+# is sign-off's, and sign-off's views leave those paths far more setup than
+# the budget's, so the pass may buffer for hold past the budget's setup.
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -allow_setup_violations -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
 check_placement -verbose
