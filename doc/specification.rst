@@ -487,6 +487,19 @@ about 94 ps before the partition's mean ``dfe_clk`` arrival, and a lane
 output held to the partition's budget could never meet it. The flat run
 counts both from the partition's registers and judges the lane budget.
 
+The modulator inputs show the budgets' limit. The top's modulator budget
+is 450 ps and the partition's 500 ps, which leaves the south strip 50 ps
+for its buffer and wire at SS, while the partition asks for each input to
+hold until its own mean arrival at FF. Checked as the top checks a view,
+with the partition's clock pin early for setup and late for hold, no strip
+delay meets both (run top-r8). Hold is sign-off's, so the top's hold repair
+may buffer these inputs past the budget's setup. Sign-off's views leave
+them far more setup, and the flat run's budget check judges what the strip
+then uses. The partition's own margin at these ports beyond its budgets, at least
+86 ps of setup at SS and 10 ps of hold at FF (``view_patch_slow.rpt`` and
+``view_patch_fast.rpt``, run hs-v1), is what a wider partition budget would
+give the strip.
+
 Floorplan
 ---------
 

@@ -35,14 +35,16 @@ $(HANDOFF_DIR)/hbf_subarray/hbf_subarray.lef: $(PARTITION_VIEWS_DIR)/hbf_subarra
 	$(call with_header,flow/scripts/write_views.tcl from the routed hbf_subarray)
 
 $(HANDOFF_DIR)/hbf_subarray/hbf_subarray_%.lib: $(PARTITION_VIEWS_DIR)/hbf_subarray_%.lib scripts/handoff_liberty.py
-	$(call liberty_copy,flow/scripts/write_views.tcl from the routed hbf_subarray at $(corner_of_$*))
+	$(call liberty_copy,flow/scripts/write_views.tcl and flow/scripts/view_patch.py from the routed hbf_subarray at $(corner_of_$*))
 
-# Top views, one ORFS session a corner. The run's exit status is tee's, so
-# the view must be there afterwards.
+# Top views, one ORFS session a corner, on the partition's sign-off views
+# (the flow's are the budget views). The run's exit status is tee's, so the
+# view must be there afterwards.
 $(TOP_VIEWS_WORK)/bohol_hbf_%.lib: $(top_work_results)/6_final.odb $(top_work_results)/6_final.sdc \
     $(top_work_results)/6_final.spef flow/scripts/write_top_views.tcl $(PARTITION_VIEWS_DIR)/hbf_subarray_%.lib
 	rm -f $@
 	$(call orfs,bohol_hbf,$(NUM_CORES)) run WORK_HOME=$(HANDOFF_WORK) \
+	  PARTITION_FLOW_VIEWS=$(PARTITION_VIEWS_DIR)/hbf_subarray \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/write_top_views.tcl RUN_LOG_NAME_STEM=write_top_views_$* \
 	  CORNERS=$* VIEW_SPEF=$(top_work_results)/6_final.spef VIEW_DIR=$(TOP_VIEWS_WORK)
 	test -s $@
