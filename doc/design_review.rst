@@ -4,7 +4,7 @@ Bohol-HBF design review
 Before design work the plan was reviewed against the requirements. The review
 worked concrete cases through the plan and kept only faults it could show.
 DR-1 to DR-13 come from that review, DR-14 to DR-19 from a second review
-of the revised plan, and DR-20 to DR-28 from a review of the signed-off
+of the revised plan, and DR-20 to DR-29 from a review of the signed-off
 levels for hand-off. Every fix is part of the specification.
 
 Testbench runs are named by their plusargs. They are all in
@@ -197,9 +197,11 @@ is marked so.
      - serious
      - The flat run reports each level's 20 worst setup (SS) and hold (FF)
        endpoints in both modes beside their flat slack, and each partition
-       port group's budget against the share that the flat paths use.
-     - ``scripts/flat_correlation.tcl`` in ``make checks-flat``
-       (runs/clean-build.rst)
+       port group's budget against the share that the flat paths use. The
+       top's flow repairs against budget views of the partition. Three
+       groups still overrun and stand in signoff/pending (DR-29).
+     - ``scripts/flat_correlation.tcl`` in ``make checks-flat``, FAIL on
+       run top-r9 (runs/top-r9.rst)
    * - DR-21
      - The top is timed on the partition's Liberty views, which sign-off
        does not compare with the layout. Compared, the views leave out the
@@ -271,6 +273,21 @@ is marked so.
      - serious
      - The top's grid script puts a placement blockage on those rows.
      - sign-off ir (runs/top-r9.rst)
+   * - DR-29
+     - The partition's budgets leave the south strip no delay that meets
+       both the modulator inputs' setup and their hold, and the hold
+       buffers that the budget views' early arcs call for on the partition
+       outputs cost those outputs their setup share. The north outputs and
+       modulator outputs overrun by up to 44.1 ps and the modulator inputs'
+       hold by 2.0 ps, and the top's hold buffers reach 11.72% of its cell
+       area.
+     - serious
+     - None yet. The partition has the margin (at least 86 ps of setup and
+       10 ps of hold on its modulator inputs), so its budgets on these
+       ports can move, with a partition rebuild. Both misses stand in
+       signoff/pending.
+     - ``scripts/flat_correlation.py`` and ``scripts/cell_mix.py``, FAIL on
+       run top-r9 (runs/top-r9.rst)
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

@@ -495,7 +495,10 @@ with the partition's clock pin early for setup and late for hold, no strip
 delay meets both (run top-r8). Hold is sign-off's, so the top's hold repair
 may buffer these inputs past the budget's setup. Sign-off's views leave
 them far more setup, and the flat run's budget check judges what the strip
-then uses. The partition's own margin at these ports beyond its budgets, at least
+then uses. In run top-r9 the north inputs and ``scan_in`` came within
+budget, while the modulator inputs stayed 2.0 ps under their hold minimum
+and the hold buffers for the budget views' early arcs took the north and
+modulator outputs 44.1 and 34.5 ps over their setup budget. The partition's own margin at these ports beyond its budgets, at least
 86 ps of setup at SS and 10 ps of hold at FF (``view_patch_slow.rpt`` and
 ``view_patch_fast.rpt``, run hs-v1), is what a wider partition budget would
 give the strip.

@@ -34,3 +34,5 @@ clean-43209e2,both,clean make signoff at 43209e2,35.6,0,9.9,0,0,714,5114,16.6,5 
 handoff-43209e2,both,hand-off views of the clean build,,,,,,,,,make handoff on the clean build of 43209e2 into a scratch folder: 24 files and their manifest; the plain SDC times as sign-off's within 1.2 ps; the manifest comparison PASS on the same build and FAIL on each bad input; no view committed
 hs-v1,hbf_subarray,views,,,,,,,,,views of hs-e2 corrected from the layout (derates in checks, early clock-to-output arcs, reset bound): view check PASS at SS TT and FF (1206 figures each); budget views for the top's flow
 top-r7,bohol_hbf,GDS; sign-off stopped,-65.1,,-2.6,0,,,,,top on the budget views (flow figures against them); lane outputs 65 ps short of the top's own lane budget; sign-off slack pass with the corrected views but electrical (one slew 359 ps) clocks (port register 51.9 ps from the mean) and ir (VSS 16.8% on the row above the partitions) fail; stopped after 30 min
+top-r8,bohol_hbf,GDS and sign-off,25.7,0,-4.2,0,0,732,,,lane outputs out of the budget views; constraints read after the tree; flow on budget views -16.3 ps setup and -26.5 ps hold (modulator inputs); sign-off FAIL: hold 4.2 ps short at modulator inputs and VSS 12.7% on the row above the partitions; drc pass
+top-r9,bohol_hbf,GDS and sign-off,30.2,0,6.6,0,0,745,5337,20.8,rows beside the partitions blocked; hold repair past the budget views' setup; ECO on sign-off views; sign-off PASS (29) on the corrected views; hold buffers 11.72% (over 8%); flat timing met (+7.4 ps SS +6.4 ps FF); budgets: north in and scan_in now within but north out 544.1/500 mod out 534.5/500 and mod in hold -2.0

@@ -2,19 +2,19 @@ name,figure,value
 bohol_hbf,bench_cycles,40690
 bohol_hbf,bench_lane_msps,491.52
 bohol_hbf,bench_re_interval_cycles,2
-bohol_hbf,cell_area_um2,714.464
+bohol_hbf,cell_area_um2,745.198
 bohol_hbf,core_area_um2,95061.6
 bohol_hbf,die_area_um2,96612.9
 bohol_hbf,excepted_endpoints,380
 bohol_hbf,exceptions,8
-bohol_hbf,hold_slack_ns,0.0099
+bohol_hbf,hold_slack_ns,0.00661
 bohol_hbf,max_delays_ns,1
 bohol_hbf,period_ns,1
-bohol_hbf,power_mw,177.651
-bohol_hbf,setup_slack_ns,0.03561
+bohol_hbf,power_mw,177.945
+bohol_hbf,setup_slack_ns,0.030162
 bohol_hbf,synth_cells,3028
 bohol_hbf,timed_endpoints,6132
-bohol_hbf,wire_length_um,184768
+bohol_hbf,wire_length_um,183778
 hbf_subarray,bench_cycles,40690
 hbf_subarray,bench_lane_msps,491.52
 hbf_subarray,bench_re_interval_cycles,2

@@ -42,7 +42,10 @@ Sign-off, on the corrected views (``-j 6``)::
     FAIL  slack        hold/func/FF: -0.00418 ns (at least 0), mod1_smp_data[19] to u_subarray1/mod_smp_data[19]; 10 of 2617 endpoints miss, by 0.02169 ns in all
     FAIL  ir           drop/VSS: 12.742 % (at most 2), 89.2 mV at clkbuf_2_3_0_core_clk_regs (336.204, 98.28)
 
-Electrical, clocks, setup and the rest passed. The hold repair after the
+The run ended ``SIGNOFF FAIL bohol_hbf (not signed off): 27 passed;
+failed: ir, slack, record``. Record failed because the cell area, 731.62
+um2, lay beyond the 2% bar from run top-r6's recorded 714.46 um2 in a run
+without ``--record``. Electrical, clocks, setup, drc and the rest passed. The hold repair after the
 tree reached only 3.5 ps on the budget views, where the same paths also
 missed setup, and the ECO, also on the budget views, kept the fast flavours
 of those paths because they looked short of setup. The IR drop is the
