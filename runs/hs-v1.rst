@@ -22,7 +22,7 @@ writes the budget views for the top's flow from the port budgets that
 specification).
 
 Corrections at SS, from ``build/hbf_subarray/views/view_patch_slow.rpt``
-(ps; the same kinds at TT and FF are 20% and 35% smaller):
+(ps; at TT and FF the same corrections are about 25% and 40% smaller):
 
 ==================  =====  ============================  ============================
 arc                 count  least                         most
