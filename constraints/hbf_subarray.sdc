@@ -54,18 +54,33 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # Every budget counts from the mean clock arrival at our registers, as the
-# top's do at its own.
+# top's do at its own. The -max figures are the top's share of the cycle
+# outside our port; the -min figures bound its shortest path: a negative
+# output minimum is a hold time that we keep after our edge, and a negative
+# input minimum lets the top's data change that much before it.
 #
 # South edge: mod_* and lane_* reach the top's ports through a buffer in the
-# top's 15 um strip along the die edge. We give the strip 50 ps, about 30 ps
-# for its buffer and wire at SS and 20 ps for the offset between our port
-# registers and the top's mean clock arrival. The top has 450 ps on mod_*
-# each way and 1000 ps out on the lane, so we take 500 ps and 1050 ps.
+# top's 15 um strip along the die edge. The top has 450 ps on mod_* each way
+# and 1000 ps out on the lane. On the lane we take 1050 ps, 50 ps for the
+# strip. On the modulator outputs the flat run of runs top-r9 and hs-e2
+# needed 546.9 ps outside (flat_correlation.py), since the strip also holds
+# the hold delay of the output ports' zero minimum, so the top gets 600 ps;
+# the partition's own outputs had 214.6 ps of setup to spare at SS there.
+# The modulator inputs keep 500 ps for setup (52.7 ps to spare inside), and
+# their data may change 15 ps before our edge, so that the strip's single
+# buffer needs no hold delay: the flat run's earliest was 2.0 ps before it.
 #
 # North edge: re_*, cfg_* and sym_* are launched by top flops and cross the
 # top to our edge, and re_stall and cfg_r* end at top flops. Of the 970 ps
 # that setup uncertainty leaves, the top's clock-to-output and route get
-# about half, so each of these ports has 500 ps outside, in and out.
+# about half, 500 ps in and out. The outputs' route to the top's register
+# bus and ingress needed 556.4 ps in the same flat run, with 286.5 ps to
+# spare inside, so they get 600 ps too.
+#
+# Both groups of outputs keep their data 35 ps after our edge, where they
+# had 47.9 and 52.6 ps of hold to spare inside at FF. Without that the top
+# put in its hold delay at every modulator output port (264 buffers in run
+# top-r9).
 #
 # In shift mode every port has 2000 ps, 40% of the period. The tester holds
 # the functional ports, and the top's scan ports keep 1500 ps, which leaves
@@ -76,12 +91,20 @@ set dfe_edge [at_mean_arrival dfe_clk]
 
 if {$sdc_mode eq "shift"} {
   set north_budget 2000
+  set north_out_budget 2000
   set modulator_budget 2000
+  set modulator_out_budget 2000
   set lane_budget 2000
+  set output_hold 0
+  set modulator_in_early 0
 } else {
   set north_budget 500
+  set north_out_budget 600
   set modulator_budget 500
+  set modulator_out_budget 600
   set lane_budget 1050
+  set output_hold 35
+  set modulator_in_early 15
 }
 
 # RE broadcast, register bus and release, north edge, core_clk
@@ -89,16 +112,16 @@ set north_in [get_ports -filter "direction == input" {re_* cfg_* sym_*}]
 set north_out [get_ports -filter "direction == output" {re_* cfg_*}]
 set_input_delay {*}$core_edge -max $north_budget $north_in
 set_input_delay {*}$core_edge -min 0 $north_in
-set_output_delay {*}$core_edge -max $north_budget $north_out
-set_output_delay {*}$core_edge -min 0 $north_out
+set_output_delay {*}$core_edge -max $north_out_budget $north_out
+set_output_delay {*}$core_edge -min [expr {-$output_hold}] $north_out
 
 # Modulator, south edge, core_clk
 set modulator_in [get_ports -filter "direction == input" mod_*]
 set modulator_out [get_ports -filter "direction == output" mod_*]
 set_input_delay {*}$core_edge -max $modulator_budget $modulator_in
-set_input_delay {*}$core_edge -min 0 $modulator_in
-set_output_delay {*}$core_edge -max $modulator_budget $modulator_out
-set_output_delay {*}$core_edge -min 0 $modulator_out
+set_input_delay {*}$core_edge -min [expr {-$modulator_in_early}] $modulator_in
+set_output_delay {*}$core_edge -max $modulator_out_budget $modulator_out
+set_output_delay {*}$core_edge -min [expr {-$output_hold}] $modulator_out
 
 # DFE lane, south edge, dfe_clk
 set_output_delay {*}$dfe_edge -max $lane_budget [get_ports lane_*]

@@ -19,7 +19,9 @@ sdc = ["constraints/hbf_subarray.sdc"]
 vars = { HBF_SDC_MODE = "shift" }
 
 # Port budgets
-# The top's budgets less its south strip and route, as derived in the SDC.
+# The top's budgets less its south strip and route, as derived in the SDC:
+# the outputs leave the top 600 ps and keep their data 35 ps after the
+# edge, and the modulator inputs may change 15 ps before it.
 [[timing.port]]
 name = ["core_clk", "dfe_clk"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -28,15 +30,15 @@ driver = "BUFx4_ASAP7_75t_R"
 name = ["re_*", "cfg_*", "sym_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [-0.035, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["mod_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [-0.015, 0.5]
+output_ns = [-0.035, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
