@@ -487,21 +487,39 @@ about 94 ps before the partition's mean ``dfe_clk`` arrival, and a lane
 output held to the partition's budget could never meet it. The flat run
 counts both from the partition's registers and judges the lane budget.
 
-The modulator inputs show the budgets' limit. The top's modulator budget
-is 450 ps and the partition's 500 ps, which leaves the south strip 50 ps
-for its buffer and wire at SS, while the partition asks for each input to
-hold until its own mean arrival at FF. Checked as the top checks a view,
-with the partition's clock pin early for setup and late for hold, no strip
-delay meets both (run top-r8). Hold is sign-off's, so the top's hold repair
-may buffer these inputs past the budget's setup. Sign-off's views leave
-them far more setup, and the flat run's budget check judges what the strip
-then uses. In run top-r9 the north inputs and ``scan_in`` came within
-budget, while the modulator inputs stayed 2.0 ps under their hold minimum
-and the hold buffers for the budget views' early arcs took the north and
-modulator outputs 44.1 and 34.5 ps over their setup budget. The partition's own margin at these ports beyond its budgets, at least
-86 ps of setup at SS and 10 ps of hold at FF (``view_patch_slow.rpt`` and
-``view_patch_fast.rpt``, run hs-v1), is what a wider partition budget would
-give the strip.
+The partition's budgets are ours to share out within the top's. In
+functional mode they are, in ps from the partition's mean register arrival:
+
+===============================  ==========  ==========  ========================
+ports                            top's -max  top's -min  partition's spare, SS/FF
+===============================  ==========  ==========  ========================
+north inputs                     500         0           169.3 / 12.8
+``scan_in``                      500         0           262.6 / 11.2
+north outputs                    600         -35         186.5 / 17.6
+modulator inputs                 500         -15         52.7 / -0.3
+modulator outputs                600         -35         114.6 / 12.9
+lane outputs (``dfe_clk``)       1050        0           737.1 / 47.4
+===============================  ==========  ==========  ========================
+
+A negative output minimum is a hold time that the partition keeps after its
+edge, and a negative input minimum lets the top's data change that much
+before it. The last column is the partition's slack at those ports under
+these budgets, timed on the routed partition of run hs-e2 before it was
+rebuilt with them; the modulator inputs' -0.3 ps is for the rebuild's hold
+repair to close.
+
+The first budgets were 500 ps and 0 on every north and modulator port, as
+derived for the top's 15 um strip, and the flat run of runs top-r9 and
+hs-e2 showed three of them too tight for the top's side. The north outputs'
+route to the register bus needed 556.4 ps, the modulator outputs' strip
+needed 546.9 ps once it carried the hold delay for the outputs' zero
+minimum (264 hold buffers), and the modulator inputs' data arrived 2.0 ps
+before the partition's edge. Checked as the top checks a view, with the
+partition's clock pin early for setup and late for hold, no delay of a
+single strip buffer met both ends of the modulator inputs' old budget (run
+top-r8). The partition had the margin to give, so the outputs now leave
+the top 600 ps and keep their data 35 ps, and the modulator inputs may
+change 15 ps early.
 
 Floorplan
 ---------
