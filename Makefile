@@ -390,3 +390,6 @@ include mk/signoff.mk
 # Hand-off views of both levels for the chip
 .PHONY: handoff handoff-views-hbf_subarray handoff-views-bohol_hbf handoff-update handoff-compare
 include mk/handoff.mk
+
+# Tables of the integration notes
+include mk/integration.mk
