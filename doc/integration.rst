@@ -3,33 +3,224 @@ Bohol-HBF integration notes
 
 Bohol-HBF is a hardened ASAP7 block, ``bohol_hbf``, of 542.16 x 178.20 um
 (the outline fixed at RTL freeze) with four hardened ``hbf_subarray``
-partitions of 123.12 x 82.08 um inside. The radio unit carries two instances, one per polarization.
-The block is described in the Bohol-HBF specification, and its ports and
-registers in the Bohol-HBF interface.
+partitions of 123.12 x 82.08 um inside. The radio unit carries two instances,
+one per polarization. The block is described in the Bohol-HBF specification,
+and its ports and registers in the Bohol-HBF interface.
+
+The tables in these notes are written by ``scripts/integration_tables.py``
+from a build and our checks on it, and each names the run that made it::
+
+    make integration-tables BUILD=<build> CHECKS=<checks> TOP_RUN=top-r9 PARTITION_RUN=hs-e2
+
+The tables shown come from runs top-r9 and hs-e2. A release build replaces
+them with its own, and the generator stops with a message, and writes
+nothing, when a file is missing or a line is not understood
+(runs/integration-tables.rst).
+
+Pins
+----
 
 Pins are grouped by edge. The fronthaul, weight and strobe pins sit at the
 centre of the north edge with ``core_clk`` and ``core_rst_n``. The modulator
 and lane pins of partition ``N``, with ``dfe_clkN`` and ``dfe_rst_nN``, sit on
 the south edge under that partition. The register port with ``reg_clk`` and
-``reg_rst_n`` is on the east edge and scan on the west edge.
+``reg_rst_n`` is on the east edge and scan on the west edge. Positions run
+from the south-west corner, along x on the north and south edges and along y
+on the east and west edges. The supply pins are given under Power.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-pins:
+   :end-before: .. _integration-arrival:
+
+
+Clocks and balancing
+--------------------
+
+=============================  ===============  ===========================
+port                           functional mode  source
+=============================  ===============  ===========================
+``core_clk``                   1.0 GHz          radio PLL
+``dfe_clk0`` to ``dfe_clk3``   491.52 MHz       each partition's sample PLL
+``reg_clk``                    50 MHz           control processor
+=============================  ===============  ===========================
+
+The clocks are asynchronous to each other, and no phase relation is assumed.
+In shift mode every clock runs at 200 MHz.
+
+The port budgets do not count from the clock pin. Each level's SDC counts
+them from the mean clock arrival at that level's own registers, as sign-off
+measures it at each corner (the midpoint of early and late arrival, with the
+SRAMs and partitions left out). A neighbouring block must therefore clock
+its registers at the port that much after the edge at our clock pin, at
+every corner, and the chip's tree is balanced to the table below. For
+``core_clk`` and ``reg_clk`` that is the top's own registers' arrival. The
+top has no ``dfe_clkN`` register of its own, so the lane budgets count from
+the edge at the ``dfe_clkN`` pin, and the DFE's capture registers must see
+that edge when it reaches our pin, with no insertion delay of their own.
+For example, at SS a register of the fronthaul source is clocked at the
+top's ``core_clk`` arrival of the table, and its ``fh_data`` must reach our
+pin within the budget after that edge.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-arrival:
+   :end-before: .. _integration-tree:
+
+
+Our own clock tree checks measure insertion delay, the latest register
+arrival, at SS and FF with the late derate, across the top's own registers
+and through the whole hierarchy. They do not run at TT, so no insertion
+delay is measured there. Their mean differs from sign-off's by the late
+derate, by the extraction and by the weight SRAMs' clock pins, which they
+count as sinks. The limits are 600 ps for ``core_clk`` and 350 ps for a lane
+clock.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-tree:
+   :end-before: .. _integration-budgets-bohol_hbf-func:
+
+
+Port budgets
+------------
+
+Each budget is the part of the cycle that the outside path may use (max),
+and the minimum delay that it must keep for hold (min), in ps at the port,
+with the driver or load that timed it. A negative minimum on a partition
+output is a hold time that the partition keeps after its edge, and on an
+input it lets the data change that much before the edge. The resets carry
+no budget. They are bounded to one ``core_clk`` period without clock latency
+and have no hold check. The tables are the sign-off's constraints at SS for
+each mode.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-budgets-bohol_hbf-func:
+   :end-before: .. _integration-budgets-hbf_subarray-func:
+
+
+The partition's budgets matter to the chip only through the top, which is
+timed on the partition's views. The head's ``constraints/hbf_subarray.sdc``
+widens the north and modulator output budgets, adds a hold time on those
+outputs and lets the modulator inputs change before the edge (Bohol-HBF
+specification, Partition views and budgets). Run hs-e2 predates that change,
+so the partition tables below show its budgets until a partition build of the
+head replaces them.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-budgets-hbf_subarray-func:
+   :end-before: .. _integration-scan:
+
+
+Resets
+------
+
+``core_rst_n``, ``dfe_rst_nN`` and ``reg_rst_n`` are active low and
+asynchronous, one per domain, and each may be used alone. A reset may be
+asserted and released at any time, but its clock must run while it is low.
+Hold each reset low for at least four cycles of every clock that samples it.
+Note that ``core_rst_n`` also stops the lanes, so it counts ``dfe_clk``
+cycles as well. What each reset clears is given in the Bohol-HBF interface,
+Resets.
+
+Programming
+-----------
+
+The beam of each partition is set by its shadow registers, which take effect
+together at a release:
+
+#. Write ``DELAY``, ``DELAY_STEP``, ``PHASE`` and ``PHASE_STEP`` of each
+   partition that changes, at ``(N+1) * 0x100`` plus the offset.
+#. Write 1 to ``CTRL`` (``COMMIT``).
+#. The values apply in all four partitions at the next release, which clears
+   ``COMMIT``. Read ``CTRL`` until it is 0 before the next change.
+
+For example, a delay of 100.25 samples in partition 2 is written as 0x644000
+to address 0x0300, and a phase of a quarter turn as 0x400000 to 0x0302. A
+change in all four partitions takes 16 accesses, about 1.6 us. After a core
+reset every register is at its reset value and must be written again.
+
+The weight source sends one set of 396 beats for each slot, the first marked
+by ``wt_first``. It must start slot k+1's set only after slot k's ``fh_slot``
+pair has been accepted, and finish it before slot k+1's ``fh_slot`` pair. A
+set that is not complete at that point leaves the old weights in use and sets
+``SWAP_MISS``. ``wt_ready`` is high whenever the core is out of reset, so a
+set takes 396 cycles at the full rate.
+
+``RELEASE_LATENCY`` (64 after reset) is the number of core cycles from
+``sym_strobe`` to the end of the count, and the release reaches the
+partitions 4 cycles later. The release must find the symbol's first sample
+stored, or it is ignored and sets ``NO_START``, and the first window needs
+about six samples (at 8 taps and zero delay). On the other hand the write side
+stores fewer than 24 samples ahead of the read side and then holds the
+modulator off with ``modN_smp_ready``. The release should therefore reach the
+partitions about 6 to 23 samples (12 to 45 ns) after the modulator returns the
+symbol's first sample. Measure the modulator's delay from the strobe to that
+sample and set ``RELEASE_LATENCY`` to it plus about 25 cycles.
+
+Scan
+----
+
+Every chain runs from ``scan_in[k]`` to ``scan_out[k]``, and chains never
+cross clock domains. A partition's ``dfe_clk`` chain shifts on that
+partition's ``dfe_clkN`` at the top. In shift mode ``scan_en`` is high and
+every clock runs at 200 MHz. ``scan_en`` is also the clock gates' test
+enable, so every gated register shifts. Each stage is an ``SDFHx*`` flop,
+which has only an inverting output, so a chain inverts the data once per
+stage.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-scan:
+   :end-before: .. _integration-power:
+
+
+The flow writes each level's chain order and inversion count to
+``build/LEVEL/scan/chains.json``, which ``scripts/scan_shift.py`` uses to
+shift a pattern through every chain of the final netlist. Outside shift mode
+the scan ports carry no data, and they keep a token budget so that every
+chain end is a timed endpoint (Port budgets).
+
+Power
+-----
+
+Partitions carry VDD and VSS on M6. The top routes signals up to M7 and
+carries power on M8 and M9, joined to the partitions' M6 pins through M7.
+The chip connects bumps to the top's M9 straps.
+
+Static IR drop is limited to 3% per rail, split as 2% in the top and 1% in a
+partition, so the chip's own drop up to the bumps comes on top. The split
+assumes each rail's bumps about 35 um apart over the partition row along the
+south edge, where the eight delay-line SRAMs put the highest power density,
+with each bump modelled as points across a 16 um pad on the straps
+(Bohol-HBF specification, Power grid and IR drop). The ``[power]`` sections
+of ``signoff/*.toml`` name no bump sources, so sign-off's IR check feeds each
+rail along its top-layer pins (the table's feed column). That is kinder than
+bumps, and the drop at the chip's bumps will be higher than the table's. The current per rail is the current
+through the cuts below that layer, and the top's includes its four
+partitions. Power and IR drop rest on the SRAMs' typical-only view and are
+estimates.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-power:
+   :end-before: .. _integration-derates:
+
+
+SRAM views
+----------
+
+The weight SRAMs (``fakeram_256x64``, six in the top) and the delay-line
+register files (``fakeregfile_128x64``, two in each partition) have only a
+typical Liberty view, which every corner reads. Each level's SDC therefore
+derates their cell delays beyond the 5% on-chip variation of the rest, on
+the macro's lib cell. A chip that times the block's netlists flat must keep
+the same derates. Their power is taken from the
+specification's figure for each macro, so every power and IR drop figure is
+an estimate.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-derates:
+
 
 Hand-off views
 --------------
 
-view        content, for ``bohol_hbf`` and ``hbf_subarray``
-==========  ============================================================================
-GDS         final layout
-LEF         abstract with pins and obstructions
-Liberty     timing model at the slow, typical and fast corners, one corner a file, with the
-            partition's derates in its checks and a late and an early clock-to-output arc for
-            each output (the early one has ``when`` on its clock pin)
-netlist     routed Verilog netlist with scan
-SPEF        extracted parasitics for each corner
-SDC         constraints for the ``func`` and ``shift`` modes, from ``constraints/``
-skew table  every clock endpoint with a scheduled offset, its offset, the setup slack it
-            buys and the hold slack it costs
-==========  ============================================================================
-=======
 Both levels are handed off as the views below. After ``make signoff``,
 ``make handoff`` collects them in ``build/handoff/LEVEL/`` with a manifest,
 ``build/handoff/manifest.csv``, which gives each file's size and SHA-256, the
@@ -76,136 +267,6 @@ and SDC with the ones that the build has just written. ``make handoff-compare`` 
 manifest with a rebuilt one and explains each difference. A time stamp in a
 GDS or SPEF header is accepted, and any other change fails.
 
-Clocks and resets
------------------
-
-==============================================  ========================  ================================
-port                                            functional mode           source
-==============================================  ========================  ================================
-``core_clk``                                    1.0 GHz                   radio PLL
-``dfe_clk0`` to ``dfe_clk3``                    491.52 MHz                each partition's sample PLL
-``reg_clk``                                     50 MHz                    control processor
-``core_rst_n``, ``dfe_rst_nN``, ``reg_rst_n``   active low, asynchronous  one per domain, usable alone
-==============================================  ========================  ================================
-
-The clocks are asynchronous to each other, and no phase relation is assumed.
-In shift mode every clock runs at 200 MHz. A reset may be asserted and
-released at any time, but its clock must run while it is low. Hold each reset
-low for at least four cycles of every clock that samples it. Note that
-``core_rst_n`` also stops the lanes, so it counts ``dfe_clk`` cycles as well.
-What each reset clears is given in the Bohol-HBF interface, Resets.
-
-Port budgets
-------------
-
-===================  ==============  ============  ==========  ===========
-interface            ports           clock         input (ps)  output (ps)
-===================  ==============  ============  ==========  ===========
-fronthaul RE stream  ``fh_*``        ``core_clk``  650         650
-weight stream        ``wt_*``        ``core_clk``  500         500
-symbol strobe        ``sym_strobe``  ``core_clk``  450
-modulator ``N``      ``modN_*``      ``core_clk``  450         450
-DFE lane ``N``       ``laneN_*``     ``dfe_clkN``              1000
-register port        ``csr_*``       ``reg_clk``   8000        8000
-===================  ==============  ============  ==========  ===========
-
-Each budget is the part of the cycle that the outside path may use, with a
-minimum delay of 0 for hold. It is timed with a ``BUFx2_ASAP7_75t_R`` driver
-and a 5 fF load. The budgets count from the mean clock arrival at the block's
-port registers, not from the clock pin. The neighbouring blocks must
-therefore have their own clock arrive at that same time, so the integrator
-balances their trees to the block's insertion delay. The flow reports that
-delay once the tree is built. We plan about 440 ps for ``core_clk`` against a
-limit of 600 ps, and a lane clock may take at most 350 ps. For example, ``fh_data`` may reach its pin up to 650 ps
-after the clock edge as the block's port registers see it, and must not
-change before that edge.
-
-Programming
------------
-
-The beam of each partition is set by its shadow registers, which take effect
-together at a release:
-
-#. Write ``DELAY``, ``DELAY_STEP``, ``PHASE`` and ``PHASE_STEP`` of each
-   partition that changes, at ``(N+1) * 0x100`` plus the offset.
-#. Write 1 to ``CTRL`` (``COMMIT``).
-#. The values apply in all four partitions at the next release, which clears
-   ``COMMIT``. Read ``CTRL`` until it is 0 before the next change.
-
-For example, a delay of 100.25 samples in partition 2 is written as 0x644000
-to address 0x0300, and a phase of a quarter turn as 0x400000 to 0x0302. A
-change in all four partitions takes 16 accesses, about 1.6 us. After a core
-reset every register is at its reset value and must be written again.
-
-The weight source sends one set of 396 beats for each slot, the first marked
-by ``wt_first``. It must start slot k+1's set only after slot k's ``fh_slot``
-pair has been accepted, and finish it before slot k+1's ``fh_slot`` pair. A
-set that is not complete at that point leaves the old weights in use and sets
-``SWAP_MISS``. ``wt_ready`` is high whenever the core is out of reset, so a
-set takes 396 cycles at the full rate.
-
-``RELEASE_LATENCY`` (64 after reset) is the number of core cycles from
-``sym_strobe`` to the end of the count, and the release reaches the
-partitions 4 cycles later. The release must find the symbol's first sample
-stored, or it is ignored and sets ``NO_START``, and the first window needs
-about six samples (at 8 taps and zero delay). On the other hand the write side
-stores fewer than 24 samples ahead of the read side and then holds the
-modulator off with ``modN_smp_ready``. The release should therefore reach the
-partitions about 6 to 23 samples (12 to 45 ns) after the modulator returns the
-symbol's first sample. Measure the modulator's delay from the strobe to that
-sample and set ``RELEASE_LATENCY`` to it plus about 25 cycles.
-
-Scan
-----
-
-There are 23 chains on ``scan_in[22:0]`` and ``scan_out[22:0]``: four on
-``core_clk`` and one on ``dfe_clk`` in each partition, and two on
-``core_clk`` and one on ``reg_clk`` in the top. Chains never cross clock
-domains. In shift mode ``scan_en`` is high and every clock runs at 200 MHz.
-``scan_en`` is also the clock gates' test enable, so every gated register
-shifts. Each stage is an ``SDFHx*`` flop, which has only an inverting output,
-so a chain inverts the data once per stage.
-
-.. list-table::
-   :header-rows: 1
-
-   * - port bits
-     - clock
-     - chains
-   * - ``5N`` to ``5N+3``
-     - ``core_clk``
-     - partition N, about 887 flops each (run hs-p4)
-   * - ``5N+4``
-     - ``dfe_clkN``
-     - partition N, 59 flops
-   * - 20, 21
-     - ``core_clk``
-     - the top's own flops
-   * - 22
-     - ``reg_clk``
-     - the top's register port flops
-
-The flow writes each level's chain order and inversion count to
-``build/LEVEL/scan/chains.json``, which ``scripts/scan_shift.py`` uses to
-shift a pattern through every chain of the final netlist.
-
-Outside shift mode the scan ports carry no data. They keep a budget of
-100 ps outside, with a minimum delay of 0, so that every chain end is a
-timed endpoint. In shift mode every port has 1500 ps.
-
-Power
------
-
-The top carries VDD and VSS on M8 and M9 and routes signals only up to M7.
-The chip connects bumps on M9, with each rail's bumps about 35 um apart over
-the partition row along the south edge, where the eight delay-line SRAMs put
-the highest power density. Of the 3% static drop per rail, the block uses 2%
-in the top and 1% in a partition, so the chip's own drop up to the bumps comes
-on top. The SRAMs account for about 50 mW (3 mW per weight SRAM and 4 mW per
-delay-line SRAM). Sign-off's power check on the workload run gives 35.2 mW
-for a partition (run hs-e2); the whole block's figure comes from the top's
-sign-off run.
-
 Sign-off
 --------
 
@@ -215,3 +276,22 @@ installed on the build machine and is not part of this repository. It reads
 ``make signoff`` runs it on both levels after a clean build. The build also
 needs OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform, Yosys with
 its slang front end, Verilator and Icarus Verilog.
+
+Open items
+----------
+
+Both levels end in SIGNOFF PASS (runs hs-e2 and top-r9), but the design as
+a whole is not signed off. These items are open (signoff/pending, README
+status):
+
+#. The flat run of top-r9 shows the top using more than the partition's
+   budget on the north outputs and the modulator outputs, and less than the
+   modulator inputs' hold minimum. The head's partition budgets answer this,
+   but no partition or top has been built on them.
+#. Hold buffers take more of the top's cell area than the 8% allowed
+   (``scripts/cell_mix.py`` on top-r9).
+#. ``make signoff`` has not run from a clean checkout of the head, and the
+   hand-off views are collected (runs/handoff.rst) but none is committed.
+#. Sign-off's IR drop is fed along the M9 pins, not at bumps with the
+   specification's pad model, and no run has checked the 2% with bumps.
+#. Insertion delay at TT is not measured by our checks.
