@@ -134,6 +134,7 @@ of their inputs changes.
 | `make signoff` | every level from the sources to GDS, both sign-off runs with `--record`, and the checks |
 | `make handoff` | after `make signoff`: the hand-off views of both levels and their manifest in build/handoff/ |
 | `make handoff-update`, `handoff-compare` | the small views and the manifest copied to handoff/ for a release commit; the committed manifest against the rebuilt one |
+| `make integration-tables` | the tables of doc/integration.rst from a build and its checks, with BUILD, CHECKS, TOP_RUN and PARTITION_RUN |
 | `make proofs` | equivalence proofs of the mutants that the testbench cannot catch (formal/) |
 | `make ci` | the test command below |
 
