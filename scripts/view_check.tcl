@@ -1,12 +1,14 @@
-# Partition's Liberty view against its routed layout at one corner, in sta
+# A level's Liberty view against its routed layout at one corner, in sta
 #
 # Inputs come from the environment, since sta passes no arguments to the
 # script:
-#   VC_LIBERTY   Liberty files of the corner (cells and the register file)
-#   VC_NETLIST   the routed partition's netlist
+#   VC_LEVEL     hbf_subarray (default) or bohol_hbf
+#   VC_LIBERTY   Liberty files of the corner (cells and macros, for the top
+#                the partition's view of the corner too)
+#   VC_NETLIST   the level's routed netlist
 #   VC_SPEF      its parasitics at the corner
-#   VC_VIEW      the partition's view of the corner
-#   VC_SDC       the partition's constraints
+#   VC_VIEW      the level's view of the corner
+#   VC_SDC       the level's constraints
 #   VC_MODES     default "func shift", each passed to the SDC as HBF_SDC_MODE
 #   VC_CORNER    corner name for the printout
 #   VC_WORK      folder for the wrapper netlist, the SDC copies and the logs
@@ -29,14 +31,62 @@ proc fmt {value} {
   return [format %.1f $value]
 }
 
+# Level settings
+# The top's netlist holds the partitions as cells of their sign-off view at
+# the corner, so only paths through the weight SRAMs, whose view is typical
+# only, are estimates there.
+proc read_level {} {
+  set ::level [setting VC_LEVEL hbf_subarray]
+  switch -- $::level {
+    hbf_subarray {
+      set ::clock_ports {core_clk dfe_clk}
+      set ::paths_per_end 4
+      set ::typical_macro fakeregfile*
+      set ::typical_name "the register file"
+      set ::view_user "the top"
+      set ::level_noun partition
+    }
+    bohol_hbf {
+      set ::clock_ports {core_clk dfe_clk0 dfe_clk1 dfe_clk2 dfe_clk3 reg_clk}
+      set ::paths_per_end 12
+      set ::typical_macro fakeram_256x64
+      set ::typical_name "the weight SRAMs"
+      set ::view_user "the chip"
+      set ::level_noun top
+    }
+    default {
+      error "VC_LEVEL is $::level; it must be hbf_subarray or bohol_hbf"
+    }
+  }
+}
+
 proc port_group {port} {
-  switch -glob -- $port {
-    core_clk - dfe_clk {return clocks}
-    core_rst_n - dfe_rst_n {return resets}
-    scan_* {return scan}
-    mod_* {return south}
-    lane_* {return lane}
-    re_* - cfg_* - sym_* {return north}
+  if {$::level eq "hbf_subarray"} {
+    switch -glob -- $port {
+      core_clk - dfe_clk {return clocks}
+      core_rst_n - dfe_rst_n {return resets}
+      scan_* {return scan}
+      mod_* {return south}
+      lane_* {return lane}
+      re_* - cfg_* - sym_* {return north}
+    }
+  } else {
+    if {[regexp {^(core_clk|dfe_clk[0-3]|reg_clk)$} $port]} {
+      return clocks
+    }
+    if {[regexp {^(core_rst_n|dfe_rst_n[0-3]|reg_rst_n)$} $port]} {
+      return resets
+    }
+    if {[regexp {^(mod[0-3]|lane[0-3])_} $port -> interface]} {
+      return $interface
+    }
+    switch -glob -- $port {
+      scan_* {return scan}
+      fh_* {return fh}
+      wt_* {return wt}
+      sym_strobe {return sym}
+      csr_* {return csr}
+    }
   }
   error "port $port is in no group"
 }
@@ -80,7 +130,7 @@ proc touches_macro {path_end} {
     if {[is_port $pin]} {
       continue
     }
-    if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {[string match $::typical_macro [get_property [get_cells -of_objects $pin] ref_name]]} {
       return 1
     }
   }
@@ -106,14 +156,16 @@ proc keep {figures key entry {low 0}} {
 # They are counted as write_timing_model counts its arcs, from the clock
 # port: the data delay less the capture clock's delay plus the check's
 # margin for setup, and the reverse for hold. A bound leaves the clock's
-# delay out. Checks of both clocks can end at one pin of the view, so
-# several paths to each endpoint are read.
+# delay out. Checks of every clock can end at one pin of the view, so
+# several paths to each endpoint are read, at the top up to two for each
+# of its six clocks.
 proc measure_inputs {} {
   set found {}
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     foreach delay {max min} check {setup hold} {
-      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 20 -endpoint_path_count 4]
+      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 20 \
+                  -endpoint_path_count $::paths_per_end]
       foreach path_end $ends {
         if {[$path_end is_unconstrained] || [get_property $path_end endpoint_clock] eq ""} {
           continue
@@ -176,7 +228,9 @@ proc measure_outputs {} {
 }
 
 # Register arrivals in the layout: clock pins of flops and macros, early
-# and late, and the earliest clock gate apart
+# and late, and the earliest clock gate apart. all_registers gives every
+# clock pin of a register that the clock reaches, so a partition of the top
+# brings its other clock's pin too, which is left out.
 proc measure_clocks {} {
   set found {}
   foreach clock [all_clocks] {
@@ -185,6 +239,9 @@ proc measure_clocks {} {
     set late {}
     set gates {}
     foreach pin [all_registers -clock $clock_name -clock_pins] {
+      if {$clock_name ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+        continue
+      }
       set ref_name [get_property [get_cells -of_objects $pin] ref_name]
       set min [get_property $pin arrival_min_rise]
       set max [get_property $pin arrival_max_rise]
@@ -260,7 +317,7 @@ proc write_wrapper {file} {
     }
   }
   set stream [open $file w]
-  puts $stream "// Generated by scripts/view_check.tcl: the partition's view alone, with the layout's ports"
+  puts $stream "// Generated by scripts/view_check.tcl: the $::level_noun's view alone, with the layout's ports"
   puts $stream "module view_wrapper ([join $order {, }]);"
   foreach base $order {
     set range ""
@@ -271,7 +328,7 @@ proc write_wrapper {file} {
     puts $stream "  [dict get $directions $base] $range$base;"
   }
   set connections [lmap base $order {format ".%s(%s)" $base $base}]
-  puts $stream "  hbf_subarray u_view ([join $connections {, }]);"
+  puts $stream "  $::level u_view ([join $connections {, }]);"
   puts $stream "endmodule"
   close $stream
 }
@@ -283,7 +340,7 @@ proc run_side {role mode} {
   }
   if {$role eq "layout"} {
     read_verilog [file_list VC_NETLIST]
-    link_design hbf_subarray
+    link_design $::level
     set spef [file_list VC_SPEF]
     read_spef $spef
     read_constraints $mode
@@ -299,7 +356,7 @@ proc run_side {role mode} {
                    derated [dict merge [measure_inputs] [measure_outputs] [measure_clocks]]]
 
     # The same without derates, as write_timing_model times the views, and
-    # the outputs without the top's load
+    # the outputs without the user's load
     unset_timing_derate
     dict set figures plain [dict merge [measure_inputs] [measure_outputs] [measure_clocks]]
     set_load 0 [all_outputs]
@@ -365,7 +422,7 @@ proc run_session {role mode} {
   return $figures
 }
 
-# Which way a difference, view less layout, errs for the top
+# Which way a difference, view less layout, errs for the view's user
 proc side {quantity difference} {
   switch -glob -- $quantity {
     setup* - hold* - output_max* - through* {set optimistic [expr {$difference < 0}]}
@@ -376,7 +433,7 @@ proc side {quantity difference} {
 }
 
 # Cause of a difference, found from both sides timed again without derates
-# and, for an output, without the top's load as well
+# and, for an output, without the user's load as well
 proc cause {key layout_run view_run} {
   lassign $key quantity port clock
   if {![dict exists $view_run plain $key] || ![dict exists $layout_run plain $key]} {
@@ -395,7 +452,7 @@ proc cause {key layout_run view_run} {
   }
   if {[string match output_* $quantity]} {
     set late [list output_late $port $clock]
-    set wire "port wire: the view scales its driver's delay with the top's load, not the wire to the port"
+    set wire "port wire: the view scales its driver's delay with $::view_user's load, not the wire to the port"
     if {$quantity eq "output_min" && [dict exists $layout_run plain $late]} {
       if {abs($view - [lindex [dict get $layout_run plain $late] 0]) <= $tolerance} {
         return "late only: the view keeps the late clock-to-output alone"
@@ -476,7 +533,7 @@ proc compare {layout_runs view_runs} {
       }
       set reason [cause $key $layout_run $view_run]
       if {$macro} {
-        set reason "$reason (estimate, through the register file)"
+        set reason "$reason (estimate, through $::typical_name)"
       }
       set side [side $quantity $difference]
       lappend rows [list $label $figure_group $port $clock [fmt $layout_value] [plain_figure $layout_plain $key] \
@@ -487,6 +544,7 @@ proc compare {layout_runs view_runs} {
 }
 
 if {[catch {
+  read_level
   set role [setting VC_ROLE]
   if {$role ne ""} {
     run_side $role [required VC_MODE]
@@ -523,7 +581,7 @@ if {[catch {
   set layout [dict get $layout_runs $first derated]
   set layout_plain [dict get $layout_runs $first plain]
   set view [dict get $view_runs $first derated]
-  foreach clock {core_clk dfe_clk} {
+  foreach clock $::clock_ports {
     set key [list mean_arrival $clock $clock]
     if {![dict exists $layout $key]} {
       error "no register arrival of $clock in the layout"
@@ -559,7 +617,7 @@ if {[catch {
     lassign [split $name] label group
     puts "FIGURE view_${label}_${group}_${corner}_ps [fmt [lindex [dict get $worst $name] 0]]"
   }
-  puts "$estimates of the compared worst paths pass through the register file, whose view is typical only"
+  puts "$estimates of the compared worst paths pass through $::typical_name, whose view is typical only"
 
   # Ports that neither side times in a mode
   foreach mode $modes {
