@@ -37,27 +37,52 @@ $(HANDOFF_DIR)/hbf_subarray/hbf_subarray.lef: $(PARTITION_VIEWS_DIR)/hbf_subarra
 $(HANDOFF_DIR)/hbf_subarray/hbf_subarray_%.lib: $(PARTITION_VIEWS_DIR)/hbf_subarray_%.lib scripts/handoff_liberty.py
 	$(call liberty_copy,flow/scripts/write_views.tcl and flow/scripts/view_patch.py from the routed hbf_subarray at $(corner_of_$*))
 
-# Top views, one ORFS session a corner, on the partition's sign-off views
-# (the flow's are the budget views). The run's exit status is tee's, so the
-# view must be there afterwards.
-$(TOP_VIEWS_WORK)/bohol_hbf_%.lib: $(top_work_results)/6_final.odb $(top_work_results)/6_final.sdc \
+# Top views, one corner at a time, on the partition's sign-off views (the
+# flow's are the budget views). An ORFS session writes write_timing_model's
+# view. The layout and that view are timed under the top's constraints in
+# both modes (view_check.tcl with VC_MEASURE_ONLY), view_patch.py corrects
+# the view from those timings, and view_check.tcl then compares the
+# corrected view with the layout in full. A failed check leaves no view.
+# The ORFS run's exit status is tee's, so the view must be there afterwards.
+top_plain_views := $(TOP_VIEWS_WORK)/plain
+top_view_liberty = $(call kit_libs,$(corner_of_$(1)),$(CHECKS)/liberty) $(MACRO_LIBS) \
+  $(PARTITION_VIEWS_DIR)/hbf_subarray_$(1).lib
+top_view_check = env VC_LEVEL=bohol_hbf VC_LIBERTY='$(call top_view_liberty,$(1))' \
+  VC_NETLIST=$(top_work_results)/6_final.v VC_SPEF=$(top_work_results)/6_final.spef \
+  VC_VIEW=$(2) VC_SDC=constraints/bohol_hbf.sdc VC_CORNER=$(corner_of_$(1)) VC_WORK=$(3) $(4) \
+  sta -no_splash -threads $(NUM_CORES) -exit scripts/view_check.tcl
+
+$(top_plain_views)/bohol_hbf_%.lib: $(top_work_results)/6_final.odb $(top_work_results)/6_final.sdc \
     $(top_work_results)/6_final.spef flow/scripts/write_top_views.tcl $(PARTITION_VIEWS_DIR)/hbf_subarray_%.lib
 	rm -f $@
 	$(call orfs,bohol_hbf,$(NUM_CORES)) run WORK_HOME=$(HANDOFF_WORK) \
 	  PARTITION_FLOW_VIEWS=$(PARTITION_VIEWS_DIR)/hbf_subarray \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/write_top_views.tcl RUN_LOG_NAME_STEM=write_top_views_$* \
-	  CORNERS=$* VIEW_SPEF=$(top_work_results)/6_final.spef VIEW_DIR=$(TOP_VIEWS_WORK)
+	  CORNERS=$* VIEW_SPEF=$(top_work_results)/6_final.spef VIEW_DIR=$(TOP_VIEWS_WORK) VIEW_LIB=$@
 	test -s $@
 
+$(TOP_VIEWS_WORK)/bohol_hbf_%.lib: $(top_plain_views)/bohol_hbf_%.lib $(top_work_results)/6_final.v \
+    constraints/bohol_hbf.sdc scripts/view_check.tcl scripts/sta_util.tcl flow/scripts/view_patch.py \
+    $(CHECKS)/liberty/copied
+	rm -rf $@ $(TOP_VIEWS_WORK)/measure_$* $(TOP_VIEWS_WORK)/check_$*
+	$(call top_view_check,$*,$<,$(TOP_VIEWS_WORK)/measure_$*,VC_MEASURE_ONLY=1) \
+	  > $(TOP_VIEWS_WORK)/measure_$*.log 2>&1 || { tail -n 3 $(TOP_VIEWS_WORK)/measure_$*.log; exit 1; }
+	$(PYTHON) flow/scripts/view_patch.py --level bohol_hbf --plain $< --measure $(TOP_VIEWS_WORK)/measure_$* \
+	  --out $@.new > $(TOP_VIEWS_WORK)/view_patch_$*.rpt
+	$(call top_view_check,$*,$@.new,$(TOP_VIEWS_WORK)/check_$*) > $(TOP_VIEWS_WORK)/view_check_$*.rpt 2>&1; \
+	  status=$$?; last=$$(tail -n 1 $(TOP_VIEWS_WORK)/view_check_$*.rpt); echo "view_check_$*.rpt: $$last"; \
+	  [ $$status -eq 0 ] && [ "$$last" = PASS ]
+	mv $@.new $@
+
 # Each session writes the LEF again
-$(TOP_VIEWS_WORK)/bohol_hbf.lef: $(foreach corner,$(view_corners),$(TOP_VIEWS_WORK)/bohol_hbf_$(corner).lib)
+$(TOP_VIEWS_WORK)/bohol_hbf.lef: $(foreach corner,$(view_corners),$(top_plain_views)/bohol_hbf_$(corner).lib)
 	test -s $@
 
 $(HANDOFF_DIR)/bohol_hbf/bohol_hbf.lef: $(TOP_VIEWS_WORK)/bohol_hbf.lef
 	$(call with_header,flow/scripts/write_top_views.tcl from the routed bohol_hbf)
 
 $(HANDOFF_DIR)/bohol_hbf/bohol_hbf_%.lib: $(TOP_VIEWS_WORK)/bohol_hbf_%.lib scripts/handoff_liberty.py
-	$(call liberty_copy,flow/scripts/write_top_views.tcl from the routed bohol_hbf at $(corner_of_$*))
+	$(call liberty_copy,flow/scripts/write_top_views.tcl and flow/scripts/view_patch.py from the routed bohol_hbf at $(corner_of_$*))
 
 # A corner's Liberty for the SDC sessions, the top's with the partition's view
 handoff_liberty = $(call kit_libs,$(1),$(CHECKS)/liberty) $(MACRO_LIBS) \
