@@ -242,8 +242,8 @@ SDC         ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``          ``scripts/handoff_s
 skew table  ``skew_table.csv``, ``skew_table_flat.csv``      ``make checks-bohol_hbf`` and ``checks-flat``
 ==========  ===============================================  =============================================
 
-The partition's timing models carry its 5% derates in their checks, and each
-output has a late and an early clock-to-output arc. The early arc has
+The timing models of both levels carry their 5% derates in their checks, and
+each output has a late and an early clock-to-output arc. The early arc has
 ``when`` on its clock pin, which holds after the rising edge, so that a
 reader keeps both arcs (Bohol-HBF specification, Partition views and
 budgets). The budget views in ``build/hbf_subarray/views/budget/`` hold the

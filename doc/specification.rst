@@ -521,6 +521,17 @@ top-r8). The partition had the margin to give, so the outputs now leave
 the top 600 ps and keep their data 35 ps, and the modulator inputs may
 change 15 ps early.
 
+The top's own views for the chip are written and corrected in the same way,
+one corner a session, on the partition's sign-off views and under the top's
+constraints in both modes. They have no budget view. The hand-off takes a
+corner's view only once the check of the corrected view against the layout
+has passed. Besides the partition's three faults, the raw top views had
+wrong clock tree paths for ``core_clk``. At TT and FF the earliest was the
+weight SRAMs' and left out the partitions' clock pins, and at FF the latest
+came out below the earliest (runs/handoff.rst). As ``write_timing_model``
+counts them, the top's clock tree paths end at the partitions' clock pins
+and leave out the partitions' own trees.
+
 Floorplan
 ---------
 
