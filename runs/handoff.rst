@@ -219,6 +219,16 @@ the check failed as it should::
     FAIL: 2952 of 2972 figures differ by over 2% or 2 ps: 40 by derates (worst -13.4 ps,
       setup_func scan scan_in[13]), 2912 by not found (worst 367.2 ps, output_max_func scan scan_out[15])
 
+The make target failed as it should, and left no view, when the check
+could not run. With ``MACRO_LIBS`` empty the SRAMs had no Liberty, and the
+layout session stopped::
+
+    FAIL: layout session in func mode stopped: FAIL: 184 drivers of loaded nets have no parasitics, ...
+    make: *** [mk/handoff.mk:68: .../views/bohol_hbf_fast.lib] Error 1
+
+Run again as it should be, the FF target took 3 min 58 s alone and gave the
+same corrected view byte for byte.
+
 No compared path of the top passes through the weight SRAMs, whose view is
 typical only. The partitions enter through their sign-off views, and
 figures through them carry those views' own register-file estimates.
@@ -232,9 +242,9 @@ corners.
 
 We did not run ``make signoff`` or the whole of ``make handoff``, so the
 top's hand-off SDC and the manifest were not rebuilt, and the rebuilt
-views were not compared with committed ones. The make target's failure
-was not seen end to end, only the check's own FAIL and exit status, which
-the recipe tests. As with the partition, the corrections are constants at
+views were not compared with committed ones. Within make, the check reads
+the inputs that the correction was measured on, so a failed comparison
+there was not seen, only a check that could not run. As with the partition, the corrections are constants at
 the constraints' slew and load, and the views were not judged at the
 chip's own loads. The top's clock tree paths end at the partitions' clock
 pins, as ``write_timing_model`` counts them, and do not include the
