@@ -38,7 +38,7 @@ partition_results := $(call results,hbf_subarray)
 top_results := $(call results,bohol_hbf)
 partition_checks := $(addprefix $(CHECKS)/hbf_subarray/,cell_mix.rpt clock_tree.rpt scan_shift.rpt floorplan.rpt)
 top_checks := $(addprefix $(CHECKS)/bohol_hbf/,cell_mix.rpt clock_tree.rpt scan_shift.rpt floorplan.rpt \
-  four_state_rtl.rpt four_state_netlist.rpt)
+  four_state_rtl.rpt four_state_netlist.rpt bump_sources.rpt)
 
 # The partition's views against its layout as sign-off exported and
 # extracted it, in both modes, at each corner
@@ -52,6 +52,17 @@ $(CHECKS)/hbf_subarray/view_check_%.rpt: $(CHECKS)/liberty/copied FORCE
 	  VC_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v VC_SPEF=$(PARTITION_SIGNOFF)/parasitics/$*.spef \
 	  VC_VIEW=$(CHECK_VIEWS)/hbf_subarray_$(view_name_$*).lib VC_SDC=constraints/hbf_subarray.sdc \
 	  VC_CORNER=$* VC_WORK=$(@D)/view_check_$* sta -no_splash -threads 4 -exit scripts/view_check.tcl)
+
+# Supply bumps
+# Sign-off's IR check feeds the top at the bumps in signoff/bohol_hbf_bumps.toml,
+# which must be the array that the routed top's M9 straps give.
+BUMP_SOURCES := signoff/bohol_hbf_bumps.toml
+bump-sources:
+	$(OPENROAD_EXE) -python -exit -no_splash scripts/bump_sources.py $(top_results)/6_final.odb $(BUMP_SOURCES)
+
+$(CHECKS)/bohol_hbf/bump_sources.rpt: FORCE
+	$(call run_check,$(OPENROAD_EXE) -python -exit -no_splash scripts/bump_sources.py \
+	  $(top_results)/6_final.odb $(@D)/bumps.toml $(BUMP_SOURCES))
 
 $(CHECKS)/%/cell_mix.rpt: FORCE
 	$(call run_check,$(PYTHON) scripts/cell_mix.py $(call results,$*)/6_final.odb --level $*)
@@ -124,7 +135,7 @@ $(CHECKS)/bohol_hbf/risk_paths_%.rpt: $(CHECKS)/liberty/copied FORCE
 	  RP_SPEF=$(TOP_SIGNOFF)/parasitics/$(risk_corner).spef RP_SDC=constraints/bohol_hbf.sdc \
 	  $(call risk_paths,$(call risk_view,$(risk_corner))))
 
-.PHONY: checks-hbf_subarray checks-bohol_hbf checks-flat signoff
+.PHONY: checks-hbf_subarray checks-bohol_hbf checks-flat signoff bump-sources
 checks-hbf_subarray: $(partition_checks)
 	$(judge_checks)
 

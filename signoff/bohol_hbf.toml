@@ -1,5 +1,7 @@
 # Sign-off of the bohol_hbf top level
-include = "signoff/bohol_hbf.limits.toml"
+# The top is fed at its bumps, each rail's 35 um apart over the die and each
+# modelled as points along its M9 strap across a 16 um pad
+include = ["signoff/bohol_hbf.limits.toml", "signoff/bohol_hbf_bumps.toml"]
 design = "designs/bohol_hbf.json"
 
 [files]
