@@ -4,7 +4,7 @@ Bohol-HBF design review
 Before design work the plan was reviewed against the requirements. The review
 worked concrete cases through the plan and kept only faults it could show.
 DR-1 to DR-13 come from that review, DR-14 to DR-19 from a second review
-of the revised plan, and DR-20 to DR-29 from a review of the signed-off
+of the revised plan, and DR-20 to DR-31 from a review of the signed-off
 levels for hand-off. Every fix is part of the specification.
 
 Testbench runs are named by their plusargs. They are all in
@@ -282,12 +282,34 @@ is marked so.
        hold by 2.0 ps, and the top's hold buffers reach 11.72% of its cell
        area.
      - serious
-     - None yet. The partition has the margin (at least 86 ps of setup and
-       10 ps of hold on its modulator inputs), so its budgets on these
-       ports can move, with a partition rebuild. Both misses stand in
-       signoff/pending.
-     - ``scripts/flat_correlation.py`` and ``scripts/cell_mix.py``, FAIL on
-       run top-r9 (runs/top-r9.rst)
+     - The partition's north and modulator outputs leave the top 600 ps
+       and keep their data 35 ps after its edge, and its modulator inputs
+       may change 15 ps before it (Bohol-HBF specification, Partition views
+       and budgets), within the partition's own margin. On the partition of
+       run hs-e2 the top's flow then put in 419 hold buffers after the tree
+       against 810.
+     - ``scripts/flat_correlation.py`` and ``scripts/cell_mix.py`` on the
+       release build (runs/release-1.0.rst)
+   * - DR-30
+     - Sign-off fed the top's supplies along the whole length of every M9
+       strap, because its configuration named no sources. The top's 2% was
+       never judged with the plan's bumps 35 um apart, and run top-r9 read
+       1.82% that way.
+     - serious
+     - ``scripts/bump_sources.py`` writes each rail's bump array from the
+       M9 straps, sign-off feeds the top there, and ``make checks-bohol_hbf``
+       fails if the committed array is not the routed top's.
+     - sign-off ir, 1.90% on top-r9 (runs/ir-bumps.rst)
+   * - DR-31
+     - The top's own timing models, as ``write_timing_model`` writes them,
+       disagreed with the routed top at 2,186 of 2,972 figures at SS: input
+       checks up to 33.3 ps optimistic, the reset bound 148.3 ps, and early
+       clock-to-output up to 111.4 ps late, which hides hold at the chip.
+     - serious
+     - The hand-off corrects the top's views like the partition's and
+       checks them in full before collecting them.
+     - ``scripts/view_check.tcl`` with ``VC_LEVEL=bohol_hbf``
+       (runs/handoff.rst)
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.
