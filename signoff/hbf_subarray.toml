@@ -120,3 +120,18 @@ reason = "the partition's widest register has 25 bits, and the specification rea
 what = "unread_input"
 names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the register bus carries the top's 32-bit write data, and no partition register has bits above 24"
+
+# Hand-off views
+# The views committed under handoff/ against the ones that make signoff
+# has just written
+[[rebuilt]]
+committed = "handoff/hbf_subarray/*.lef"
+built = "build/handoff/hbf_subarray/*.lef"
+
+[[rebuilt]]
+committed = "handoff/hbf_subarray/*.lib"
+built = "build/handoff/hbf_subarray/*.lib"
+
+[[rebuilt]]
+committed = "handoff/hbf_subarray/*.sdc"
+built = "build/handoff/hbf_subarray/*.sdc"
