@@ -111,3 +111,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Hand-off views
+# The views committed under handoff/ against the ones that make signoff
+# has just written
+[[rebuilt]]
+committed = "handoff/bohol_hbf/*.lef"
+built = "build/handoff/bohol_hbf/*.lef"
+
+[[rebuilt]]
+committed = "handoff/bohol_hbf/*.lib"
+built = "build/handoff/bohol_hbf/*.lib"
+
+[[rebuilt]]
+committed = "handoff/bohol_hbf/*.sdc"
+built = "build/handoff/bohol_hbf/*.sdc"
