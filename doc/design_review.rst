@@ -285,11 +285,12 @@ is marked so.
      - The partition's north and modulator outputs leave the top 600 ps
        and keep their data 35 ps after its edge, and its modulator inputs
        may change 15 ps before it (Bohol-HBF specification, Partition views
-       and budgets), within the partition's own margin. On the partition of
-       run hs-e2 the top's flow then put in 419 hold buffers after the tree
-       against 810.
-     - ``scripts/flat_correlation.py`` and ``scripts/cell_mix.py`` on the
-       release build (runs/release-1.0.rst)
+       and budgets), within the partition's own margin. The top's hold
+       buffers fell to 7.09% and every functional budget holds. The shift
+       mode's minimums were not moved, and the modulator inputs are 4.5 ps
+       under theirs there (open, signoff/pending).
+     - ``scripts/flat_correlation.py`` and ``scripts/cell_mix.py`` on runs
+       top-rc1 and hs-rc1 (runs/release-1.0.rst), trial top-b1
    * - DR-30
      - Sign-off fed the top's supplies along the whole length of every M9
        strap, because its configuration named no sources. The top's 2% was

@@ -12,7 +12,11 @@ from a build and our checks on it, and each names the run that made it::
 
     make integration-tables BUILD=<build> CHECKS=<checks> TOP_RUN=top-r9 PARTITION_RUN=hs-e2
 
-The tables shown come from runs top-r9 and hs-e2. A release build replaces
+The tables shown come from runs top-r9 and hs-e2. On the release build's
+runs top-rc1 and hs-rc1 the generator stops at the top's supply current
+(265.6 mA summed through the cuts against 254.3 mA from the power), because
+its sum assumes a feed over the whole top layer and sign-off now feeds the
+top at its bumps. Until it is mended the tables keep the older runs. A release build replaces
 them with its own, and the generator stops with a message, and writes
 nothing, when a file is missing or a line is not understood
 (runs/integration-tables.rst).
@@ -97,12 +101,10 @@ each mode.
 
 
 The partition's budgets matter to the chip only through the top, which is
-timed on the partition's views. The head's ``constraints/hbf_subarray.sdc``
-widens the north and modulator output budgets, adds a hold time on those
-outputs and lets the modulator inputs change before the edge (Bohol-HBF
-specification, Partition views and budgets). Run hs-e2 predates that change,
-so the partition tables below show its budgets until a partition build of the
-head replaces them.
+timed on the partition's views. Its north and modulator outputs leave the
+top 600 ps and keep their data 35 ps after the edge, and its modulator
+inputs may change 15 ps before it (Bohol-HBF specification, Partition views
+and budgets). The tables below are of run hs-e2, built before that change.
 
 .. include:: integration_tables.rst
    :start-after: .. _integration-budgets-hbf_subarray-func:
@@ -189,10 +191,10 @@ partition, so the chip's own drop up to the bumps comes on top. The split
 assumes each rail's bumps about 35 um apart over the partition row along the
 south edge, where the eight delay-line SRAMs put the highest power density,
 with each bump modelled as points across a 16 um pad on the straps
-(Bohol-HBF specification, Power grid and IR drop). The ``[power]`` sections
-of ``signoff/*.toml`` name no bump sources, so sign-off's IR check feeds each
-rail along its top-layer pins (the table's feed column). That is kinder than
-bumps, and the drop at the chip's bumps will be higher than the table's. The current per rail is the current
+(Bohol-HBF specification, Power grid and IR drop). Sign-off feeds the top
+at that bump array, 80 bumps a rail on the M9 straps, which
+``scripts/bump_sources.py`` writes to ``signoff/bohol_hbf_bumps.toml``; a
+partition is fed at its M6 pins. The current per rail is the current
 through the cuts below that layer, and the top's includes its four
 partitions. Power and IR drop rest on the SRAMs' typical-only view and are
 estimates.
@@ -280,18 +282,15 @@ its slang front end, Verilator and Icarus Verilog.
 Open items
 ----------
 
-Both levels end in SIGNOFF PASS (runs hs-e2 and top-r9), but the design as
-a whole is not signed off. These items are open (signoff/pending, README
-status):
+The partition is signed off (run hs-rc1) and the top is not (run top-rc1).
+These items are open (signoff/pending, README status):
 
-#. The flat run of top-r9 shows the top using more than the partition's
-   budget on the north outputs and the modulator outputs, and less than the
-   modulator inputs' hold minimum. The head's partition budgets answer this,
-   but no partition or top has been built on them.
-#. Hold buffers take more of the top's cell area than the 8% allowed
-   (``scripts/cell_mix.py`` on top-r9).
-#. ``make signoff`` has not run from a clean checkout of the head, and the
-   hand-off views are collected (runs/handoff.rst) but none is committed.
-#. Sign-off's IR drop is fed along the M9 pins, not at bumps with the
-   specification's pad model, and no run has checked the 2% with bumps.
+#. The top misses sign-off's 320 ps slew limit at SS by 3.7 ps at two
+   pins of long nets whose drivers already have their SLVT flavour.
+#. In shift mode the modulator inputs' data reaches the partition 4.5 ps
+   before its edge, under that mode's minimum of 0 ps. The functional
+   minimum is -15 ps, and the shift-mode minimum should equal it.
+#. Release 1.0 is not tagged until a clean build passes both.
+#. ``scripts/integration_tables.py`` stops at the top's supply current of a
+   build fed at its bumps, so these tables are of runs top-r9 and hs-e2.
 #. Insertion delay at TT is not measured by our checks.

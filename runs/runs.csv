@@ -36,3 +36,6 @@ hs-v1,hbf_subarray,views,,,,,,,,,views of hs-e2 corrected from the layout (derat
 top-r7,bohol_hbf,GDS; sign-off stopped,-65.1,,-2.6,0,,,,,top on the budget views (flow figures against them); lane outputs 65 ps short of the top's own lane budget; sign-off slack pass with the corrected views but electrical (one slew 359 ps) clocks (port register 51.9 ps from the mean) and ir (VSS 16.8% on the row above the partitions) fail; stopped after 30 min
 top-r8,bohol_hbf,GDS and sign-off,25.7,0,-4.2,0,0,732,,,lane outputs out of the budget views; constraints read after the tree; flow on budget views -16.3 ps setup and -26.5 ps hold (modulator inputs); sign-off FAIL: hold 4.2 ps short at modulator inputs and VSS 12.7% on the row above the partitions; drc pass
 top-r9,bohol_hbf,GDS and sign-off,30.2,0,6.6,0,0,745,5337,20.8,rows beside the partitions blocked; hold repair past the budget views' setup; ECO on sign-off views; sign-off PASS (29) on the corrected views; hold buffers 11.72% (over 8%); flat timing met (+7.4 ps SS +6.4 ps FF); budgets: north in and scan_in now within but north out 544.1/500 mod out 534.5/500 and mod in hold -2.0
+top-b1,bohol_hbf,GDS; timing only,24.8,0,1.7,0,,724,,,trial of the moved partition budgets on hs-e2's layout (its final SDC edited to them): hold buffers 5.60% (394) against 11.72%; flat budgets: north out 610.0/600 over and mod in 5.0 ps under the shift-mode minimum; diagnostic
+hs-rc1,hbf_subarray,GDS and sign-off,10.2,0,10.0,0,0,5049,39067,26.9,release 1.0 build from a clean checkout (d540c41 then 23b783c) with the moved budgets; SIGNOFF PASS 28 and with --release 30 (views committed and compared); hold buffers 3.45%
+top-rc1,bohol_hbf,GDS and sign-off,41.6,0,9.1,0,0,724,5149,19.2,release 1.0 build on hs-rc1; SIGNOFF FAIL on electrical only (two nets 323.7 ps over 320 at SS); IR 1.91% fed at the bumps; hold buffers 7.09% (441); corrected top views 2972 figures a corner with no difference

@@ -13,85 +13,72 @@ hardened partition `hbf_subarray`, each with two delay-line register files.
 
 ![bohol_hbf routed: four partitions in a row along the south edge, the six weight SRAMs at the north edge](runs/bohol_hbf_routed.png)
 
-*The routed top (run top-r9): the four `hbf_subarray` partitions in a row
+*The routed top (run top-rc1): the four `hbf_subarray` partitions in a row
 along the south edge, the six weight SRAMs at the north edge, the top's
 logic between them, coloured by unit. runs/hbf_subarray_routed.png shows a
-partition, runs/bohol_hbf_clock_tree.png the top's clock tree and
-runs/bohol_hbf_density.png its cell density.*
+partition (run hs-rc1), runs/bohol_hbf_clock_tree.png the top's clock tree
+and runs/bohol_hbf_density.png its cell density.*
 
 Status
 ------
 
-Both levels are routed to GDS, and each ends in SIGNOFF PASS from the
-machine's `signoff` command: the partition `hbf_subarray` in run hs-e2 (28
-checks) and the top `bohol_hbf` in run top-r9 (29 checks, flow of commit
-4ee86dd). The design as a whole is not signed off yet, because two of our
-own checks fail and `make signoff` has not run from a clean checkout of
-the head. The partition's timing views, which the top is
-timed on, are now corrected from its routed layout (run hs-v1): they carry
-its derates, an early clock-to-output arc for each output and the reset
-ports' bound, and our view check passes at SS, TT and FF. The top was
-rebuilt on them, and its flow now repairs against budget views that hold
-each partition port to the partition's budget.
+Release 1.0 is not out. Its first build, `make signoff` from a clean
+checkout (runs/release-1.0.rst), gave the partition `hbf_subarray` SIGNOFF
+PASS (run hs-rc1, 28 checks, and 30 with `--release`, the committed views
+compared), but the top `bohol_hbf` (run top-rc1) SIGNOFF FAIL: two long
+nets end 3.7 ps over the 320 ps slew limit at SS, and every other check
+passes. Both stand in signoff/pending with the flat run's budget check
+(below). The build started at commit d540c41 and ran on from 23b783c; every
+figure below comes from it unless a row names another run.
 
-Two of our own checks fail on top-r9 and stand in signoff/pending. The top
-uses 11.72% of its cell area for hold buffers (8% allowed), most of them
-put in by the budget views' hold and early arcs, which count the clock's
-derate on both sides of the partition pin. And the flat run shows the top
-using more than the partition's budget on three port groups: 544.1 of 500
-ps on the north outputs (`cfg_rdata`), 534.5 of 500 on the modulator
-outputs, and 2.0 ps of hold under the modulator inputs' minimum. The north
-inputs and `scan_in`, which overran in run top-r6, are now within budget.
-The south strip cannot meet both ends of its budgets as they stand
-(specification, Partition views and budgets); the next step is a partition
-budget with the room that its own margin gives. The flat hierarchy meets
-setup and hold in both modes at every corner.
-
-`make signoff` has run from a clean checkout only at 43209e2 (5 h 06 min,
-both levels SIGNOFF PASS, runs/clean-build.rst). The head's top differs
-from that build, and its figures below come from runs hs-e2, hs-v1 and
-top-r9. The RTL is frozen at be59723 with both outlines
-(doc/specification.rst, RTL freeze). Figures name the run that made them;
-runs/ holds each run's record.
+What changed in this build: the partition's north and modulator outputs
+leave the top 600 ps and keep their data 35 ps after the edge, and its
+modulator inputs may change 15 ps before it (specification, Partition
+views and budgets). The top's hold buffers fell from 11.72% of its cell
+area (run top-r9) to 7.09%. Sign-off now feeds the top's IR check at the
+bumps of the plan, 35 um apart per rail (runs/ir-bumps.rst), where it had
+fed the whole M9 straps. The top's own hand-off timing models are
+corrected from its layout and checked like the partition's (2,972 figures
+at each corner, no difference). The RTL is frozen at be59723 with both
+outlines (doc/specification.rst, RTL freeze). Figures name the run that
+made them; runs/ holds each run's record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | sign-off bench, hs-e2 and top-r9 |
+| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | sign-off bench, hs-rc1 and top-rc1 |
 | lowest lane rate | at least 491.5 MS/s | 491.52 | same |
 | RE pair to modulator port | at most 10 cycles | exactly 8 on every pair | bench `+test=workload` |
-| bench runs | 12 runs under 40 s | 12 pass on the RTL, and on both netlists of each level from all ones and three random starts | sign-off bench and gatesim, hs-e2 and top-r9 |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95%; the five survivors proved equivalent (`make proofs`) | sign-off mutants, hs-e2 and top-r9; runs/mutants.rst |
-| coverage | 90% of lines and branches | partition passes; top 98.6% of lines | sign-off coverage, hs-e2 and top-r9 |
-| flat against hierarchical | agree; partition budgets hold | 20 worst endpoints per level within 6.2 ps; three port groups over budget: north outputs 544.1 of 500 ps, modulator outputs 534.5 of 500 ps, modulator inputs' hold 2.0 ps under | flat_correlation.py on top-r9 and hs-e2 (open) |
-| partition views against layout | within 2% or 2 ps | all 1,206 figures within at SS, TT and FF | view_check.tcl, hs-v1 |
-| known-risk paths | met | every group met at the top and flat, least setup 41.5 ps (`fh_ready`), least hold 11.1 ps | risk_paths.tcl on top-r9 and hs-e2 |
-| setup WNS / TNS, func, SS | met | partition +5.35 ps / 0, top +30.2 ps / 0, flat +7.4 ps / 0 | sign-off slack hs-e2 and top-r9; checks-flat on top-r9 |
-| setup, shift, SS | met | partition +626 ps, top +664.4 ps, flat +634.0 ps | same |
-| hold WNS, FF | met | partition +10.0 ps, top +6.6 ps, flat +6.4 ps (TT +15.6, SS +23.7) | same |
-| `core_clk` insertion | at most 600 ps | 489.4 ps through the hierarchy at SS; partition 303.4 ps alone | checks-flat on top-r9; checks-hbf_subarray |
-| `dfe_clk` insertion | at most 350 ps | 102.0 ps through the hierarchy; partition 76.9 ps | same |
-| skew in a partition / across the hierarchy | 80 / 100 ps | 56.3 ps / 92.2 ps; the top's own registers 68.8 ps | checks-flat and checks-bohol_hbf on top-r9 |
-| scheduled offsets | within 120 ps, measured within 15 ps of plan | six weight SRAM clocks, -63.2 to -58.8 ps against -60 from the top's registers, -57.0 to -52.6 ps from the hierarchy's mean; one row per pin in runs/skew_table.csv | checks-bohol_hbf and checks-flat on top-r9 |
-| port registers against the mean arrival | 5% of the period (50 ps), sign-off's clocks check | partition 24.3 ps, top 39.5 ps | sign-off clocks, hs-e2 and top-r9 |
-| clock-pin slew at TT | 60 ps | partition 31.5 ps, top 40.8 ps | sign-off clocks |
-| data slew at SS | 320 ps | partition met; top 278.9 ps | sign-off electrical |
-| hold buffers | under 8% of cell area per level | partition 3.39%; top 11.72%, 777 buffers (open) | checks-LEVEL on hs-e2 and top-r9 |
-| SLVT share of cells | at most 28% | partition 26.9%, top 20.8% | checks-LEVEL |
+| bench runs | 12 runs under 40 s | 12 pass on the RTL, and on both netlists of each level from all ones and three random starts | sign-off bench and gatesim, hs-rc1 and top-rc1 |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95%; the five survivors proved equivalent (`make proofs`) | sign-off mutants, hs-rc1 and top-rc1; runs/mutants.rst |
+| coverage | 90% of lines and branches | partition 98.4% and 96.5%; top 98.6% of lines | sign-off coverage, hs-rc1 and top-rc1 |
+| flat against hierarchical | agree; partition budgets hold | 20 worst endpoints per level within 5.5 ps in func; in shift one difference of 37.8 ps, the reset bound at a partition's `core_rst_n` (659.7 ps of slack left); every functional budget within (north outputs 566.8 of 600 ps); the modulator inputs 4.5 ps under their shift-mode hold minimum of 0 | checks-flat, top-rc1 and hs-rc1 (open) |
+| timing views against layout | within 2% or 2 ps | partition 1,206 and top 2,972 figures a corner, none outside, SS, TT and FF | view_check.tcl, hs-rc1 and top-rc1 |
+| known-risk paths | met | every group met in each level and flat, least setup 79.2 ps (`fh_ready`, flat), least hold 10.2 ps (the partition's register-file address pins) | risk_paths.tcl, hs-rc1 and top-rc1 |
+| setup WNS / TNS, func, SS | met | partition +10.2 ps / 0, top +41.6 ps / 0, flat +12.2 ps / 0 | sign-off slack, hs-rc1 and top-rc1; checks-flat |
+| hold WNS, FF | met | partition +10.0 ps, top +9.1 ps, flat +9.1 ps | same |
+| `core_clk` insertion | at most 600 ps | 464.9 ps through the hierarchy at SS; partition 303.4 ps alone, the top's registers 464.9 ps | checks-flat, checks-LEVEL |
+| `dfe_clk` insertion | at most 350 ps | 101.8 ps through the hierarchy; partition 76.6 ps | same |
+| skew in a partition / across the hierarchy | 80 / 100 ps | 56.6 ps / 70.0 ps; the top's own registers 52.0 ps | checks-flat and checks-bohol_hbf |
+| scheduled offsets | within 120 ps, measured within 15 ps of plan | six weight SRAM clocks, -60.7 to -58.8 ps against -60 from the top's registers; one row per pin in runs/skew_table.csv | checks-bohol_hbf |
+| port registers against the mean arrival | 5% of the period (50 ps), sign-off's clocks check | partition 24.2 ps, top 19.2 ps | sign-off clocks |
+| clock-pin slew at TT | 60 ps | partition 31.5 ps, top 44.6 ps | sign-off clocks |
+| data slew at SS | 320 ps | partition met; top 323.7 ps at two pins (open) | sign-off electrical |
+| hold buffers | under 8% of cell area per level | partition 3.45%; top 7.09%, 441 buffers | checks-LEVEL |
+| SLVT share of cells | at most 28% | partition 26.9%, top 19.2% | checks-LEVEL |
 | utilization of the level's own area | | partition 58.0%, top 47.7% (partitions counted as macros) | checks-LEVEL |
-| static IR drop per rail | 1% partition, 2% top | partition 0.42%, top 1.82% VDD and 1.64% VSS | sign-off ir, hs-e2 and top-r9 |
+| static IR drop per rail | 1% partition, 2% top | partition 0.42%; top 1.91% VDD and 1.79% VSS, fed at the bumps | sign-off ir (estimates, typical-only SRAM power) |
 | router DRC, deck DRC, LVS | none | 0 at both levels | sign-off routing, drc, lvs |
-| scan shift | every chain | 23 of 23 chains through the final netlists at 200 MHz | checks-bohol_hbf on top-r9 |
-| four-state reset | no unknown control output | 19 outputs known after reset, RTL and netlists | checks-bohol_hbf on top-r9 |
-| cells | plan corrected from synthesis: 34,562 a partition, 3,020 at the top, 141,268 in all (the plan said 24,000, 10,000, about 106,000) | 161,465 routed cells (4 x 39,032 and 5,337 of the top's own) | unit_size.py on the clean build, cell_mix on hs-e2 and top-r9; specification, Size |
-| power on the workload | | partition 35.2 mW, whole block 177.9 mW | sign-off power, hs-e2 and top-r9 |
+| scan shift | every chain | 23 of 23 chains through the final netlists at 200 MHz | checks-bohol_hbf |
+| four-state reset | no unknown control output | 19 outputs known after reset, RTL and netlists | checks-bohol_hbf |
+| cells | plan corrected from synthesis: 34,562 a partition, 3,020 at the top, 141,268 in all (the plan said 24,000, 10,000, about 106,000) | 161,417 routed cells (4 x 39,067 and 5,149 of the top's own) | unit_size.py on the clean build of 43209e2, cell_mix; specification, Size |
+| power on the workload | | partition 35.2 mW, whole block 177.8 mW | sign-off power (estimates) |
 
-What is open: the two items in signoff/pending, the top's hold-buffer
-share and the partition budgets in the flat run (runs/top-r9.rst), and a
-clean `make signoff` at the head. Power and IR drop rest on the SRAMs'
-typical-only view and are estimates. The proof of top mutant 113 leaves out
-core resets after start-up, and that of top 13 shift mode
-(runs/mutants.rst). The hand-off views are collected by `make handoff`
-(runs/handoff.rst) but none is committed yet.
+What is open: the top's two slew misses and the flat run's budgets, both in
+signoff/pending, and so release 1.0 with its tag. Power and IR drop rest
+on the SRAMs' typical-only view and are estimates. The proof of top mutant
+113 leaves out core resets after start-up, and that of top 13 shift mode
+(runs/mutants.rst). The hand-off views of both levels from this build are
+committed under handoff/ and compared by sign-off's `[[rebuilt]]` entries.
 
 Layout of the repository
 ------------------------
