@@ -85,6 +85,12 @@ set_load 5 [all_outputs]
 # In shift mode every port has 2000 ps, 40% of the period. The tester holds
 # the functional ports, and the top's scan ports keep 1500 ps, which leaves
 # 500 ps for the route across the top.
+#
+# The minimums are the same in both modes. The top is built once for both,
+# and its paths to and from us do not change with the mode: with a zero
+# minimum in shift mode, the modulator inputs' data, allowed 15 ps early in
+# functional mode, reached our port 4.5 ps before the edge in the flat run of
+# runs top-rc1 and hs-rc1, a failure in shift mode only.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set dfe_edge [at_mean_arrival dfe_clk]
@@ -95,17 +101,15 @@ if {$sdc_mode eq "shift"} {
   set modulator_budget 2000
   set modulator_out_budget 2000
   set lane_budget 2000
-  set output_hold 0
-  set modulator_in_early 0
 } else {
   set north_budget 500
   set north_out_budget 600
   set modulator_budget 500
   set modulator_out_budget 600
   set lane_budget 1050
-  set output_hold 35
-  set modulator_in_early 15
 }
+set output_hold 35
+set modulator_in_early 15
 
 # RE broadcast, register bus and release, north edge, core_clk
 set north_in [get_ports -filter "direction == input" {re_* cfg_* sym_*}]

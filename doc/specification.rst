@@ -521,6 +521,12 @@ top-r8). The partition had the margin to give, so the outputs now leave
 the top 600 ps and keep their data 35 ps, and the modulator inputs may
 change 15 ps early.
 
+In shift mode every port's maximum is 2000 ps and the minimums are the
+functional ones. The top is built once for both modes and its paths at these
+ports are the same in each. With a shift-mode minimum of 0, the modulator
+inputs' data reached the partition 4.5 ps before its edge in shift mode in
+the flat run of runs top-rc1 and hs-rc1, inside the functional -15 ps.
+
 The top's own views for the chip are written and corrected in the same way,
 one corner a session, on the partition's sign-off views and under the top's
 constraints in both modes. They have no budget view. The hand-off takes a
