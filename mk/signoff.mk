@@ -214,43 +214,57 @@ checks-flat: $(flat_timing) $(CHECKS)/flat/clock_tree.rpt $(flat_risk) $(CHECKS)
 # A step that fails to build ends the chain. A sign-off verdict other than
 # PASS, or a failed check, is recorded and the chain goes on, and the
 # target fails at the end.
+#
+# The partition's sign-off run and checks need only its own build, so they
+# run beside the top's build, which keeps FULL_CORES threads while they
+# have SIDE_CORES, within the machine's 15 cores. The checks read the
+# sign-off runs' exports, so the top's checks and the flat run follow the
+# top's sign-off run, side by side in one make. Run one after the other,
+# the release build of runs hs-rc1 and top-rc1 took 5.5 h.
 SUMMARY := $(BUILD)/signoff_summary.txt
 FULL_CORES := 8
+SIDE_CORES := 6
 now := date -u '+%Y-%m-%d %H:%M:%S UTC'
 
-define build_step
-	@echo "$(1): started $$($(now))" >> $(SUMMARY)
-	@$(MAKE) --no-print-directory NUM_CORES=$(FULL_CORES) $(2) > $(BUILD)/signoff_$(3).log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "$(1): done $$($(now))" >> $(SUMMARY); \
-	  else echo "$(1): FAIL, exit status $$status, see $(BUILD)/signoff_$(3).log" >> $(SUMMARY); exit $$status; fi
+# Each of these is one shell command, so that steps can run side by side.
+define build_cmd
+{ echo "$(1): started $$($(now))" >> $(SUMMARY); \
+  $(MAKE) --no-print-directory -j 1 NUM_CORES=$(FULL_CORES) $(2) > $(BUILD)/signoff_$(3).log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ]; then echo "$(1): done $$($(now))" >> $(SUMMARY); \
+  else echo "$(1): FAIL, exit status $$status, see $(BUILD)/signoff_$(3).log" >> $(SUMMARY); fi; \
+  [ $$status -eq 0 ]; }
 endef
 
-define signoff_step
-	@echo "sign-off of $(1): started $$($(now))" >> $(SUMMARY)
-	@signoff run signoff/$(1).toml --record -j $(FULL_CORES) > $(BUILD)/signoff_$(1).log 2>&1; \
-	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff_$(1).log | tail -n 1); \
-	  echo "sign-off of $(1): $${verdict:-FAIL, no verdict} $$($(now))" >> $(SUMMARY)
+define signoff_cmd
+{ echo "sign-off of $(1): started $$($(now))" >> $(SUMMARY); \
+  signoff run signoff/$(1).toml --record -j $(2) > $(BUILD)/signoff_$(1).log 2>&1; \
+  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff_$(1).log | tail -n 1); \
+  echo "sign-off of $(1): $${verdict:-FAIL, no verdict} $$($(now))" >> $(SUMMARY); }
 endef
 
-define check_step
-	@$(MAKE) --no-print-directory $(1) > $(BUILD)/signoff_$(1).log 2>&1; status=$$?; \
-	  grep '^$(CHECKS)/.*\.rpt: ' $(BUILD)/signoff_$(1).log | sed 's|^$(CHECKS)/||' >> $(SUMMARY); \
-	  if [ $$status -eq 0 ]; then echo "$(1): PASS" >> $(SUMMARY); else echo "$(1): FAIL" >> $(SUMMARY); fi
+# $(1): log name, $(2): check targets, made in one make so that the
+# checks they share are made once
+define check_cmd
+{ echo "$(1): started $$($(now))" >> $(SUMMARY); \
+  $(MAKE) --no-print-directory -k -j $(words $(2)) $(2) > $(BUILD)/signoff_$(1).log 2>&1; status=$$?; \
+  grep '^$(CHECKS)/.*\.rpt: ' $(BUILD)/signoff_$(1).log | sed 's|^$(CHECKS)/||' >> $(SUMMARY); \
+  if [ $$status -eq 0 ]; then echo "$(2): PASS $$($(now))" >> $(SUMMARY); \
+  else echo "$(2): FAIL $$($(now))" >> $(SUMMARY); fi; }
 endef
 
 signoff:
 	@mkdir -p $(BUILD)
 	@echo "make signoff started $$($(now))" > $(SUMMARY)
-	$(call build_step,partition to GDS,$(BUILD)/hbf_subarray/stamps/final.done,partition_gds)
-	$(call build_step,partition views,views-hbf_subarray,partition_views)
-	$(call build_step,partition hand-off views,handoff-views-hbf_subarray,partition_handoff)
-	$(call signoff_step,hbf_subarray)
-	$(call build_step,top to GDS,final-bohol_hbf,top_gds)
-	$(call build_step,top hand-off views,handoff-views-bohol_hbf,top_handoff)
-	$(call signoff_step,bohol_hbf)
-	$(call check_step,checks-hbf_subarray)
-	$(call check_step,checks-bohol_hbf)
-	$(call check_step,checks-flat)
+	@$(call build_cmd,partition to GDS,$(BUILD)/hbf_subarray/stamps/final.done,partition_gds)
+	@$(call build_cmd,partition views,views-hbf_subarray,partition_views)
+	@$(call build_cmd,partition hand-off views,handoff-views-hbf_subarray,partition_handoff)
+	@( $(call signoff_cmd,hbf_subarray,$(SIDE_CORES)); \
+	   $(call check_cmd,checks-hbf_subarray,checks-hbf_subarray) ) & side=$$!; \
+	  $(call build_cmd,top to GDS,final-bohol_hbf,top_gds) && \
+	  $(call build_cmd,top hand-off views,handoff-views-bohol_hbf,top_handoff); status=$$?; \
+	  wait $$side; exit $$status
+	@$(call signoff_cmd,bohol_hbf,$(FULL_CORES))
+	@$(call check_cmd,checks-bohol_hbf,checks-bohol_hbf checks-flat)
 	@echo "make signoff ended $$($(now))" >> $(SUMMARY)
 	@cat $(SUMMARY)
 	@! grep -q -E 'FAIL|OPEN|ERROR|PARTIAL' $(SUMMARY)
