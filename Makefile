@@ -306,7 +306,7 @@ signoff-hbf_subarray: $(BUILD)/hbf_subarray/stamps/views.done
 top_cts_inputs = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair_bohol_hbf.tcl \
   constraints/bohol_hbf.sdc flow/skew_schedule.csv
 $(eval $(call stage_hash,bohol_hbf,cts,$(top_cts_inputs),Clock tree))
-$(eval $(call stage_hash,bohol_hbf,route,flow/scripts/route_prepare.tcl,Routing))
+$(eval $(call stage_hash,bohol_hbf,route,flow/scripts/route_prepare.tcl flow/scripts/route_prepare_bohol_hbf.tcl flow/scripts/slew_repair.tcl,Routing))
 $(eval $(call stage_hash,bohol_hbf,final,flow/scripts/final_prepare.tcl,Finishing))
 
 # Clock tree of the top's registers, then the partitions' spine, the weight

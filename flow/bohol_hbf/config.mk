@@ -110,7 +110,13 @@ export SKEW_SCHEDULE = $(PROJECT_ROOT)/flow/skew_schedule.csv
 export CTS_BUF_LIST  = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
+# The timing repair at global route removed 77 buffers of the design
+# repair's in run top-rc1, and sign-off found two pins over the slew limit
+# at SS where the ECO had no faster flavour left. The top keeps the design
+# repair's buffers in this stage, and repairs slew once more after the
+# timing repair.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_prepare_bohol_hbf.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slew_repair.tcl
 
 # ECO
 # The routed top works hold up to 5 ps at FF and setup up to 2 ps at SS, and
