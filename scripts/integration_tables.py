@@ -489,10 +489,24 @@ def read_sources(path):
     return sources
 
 
-def rail_current(path, layer):
-    """Current through the cuts below the source layer, which carry all of it"""
-    below = None
+def rail_current(path, sources):
+    """Current that leaves the sources: the sum over the resistors with one
+    end on a source node and the other off them. Each source node is held at
+    the supply, so all of the rail's current leaves the sources this way, on
+    straps fed along their length and on bumps alike. A sum over the cuts
+    below the source layer counts current twice where it goes down, along
+    a lower layer and up again, as it does between bumps."""
+    boxes = {}
+    for layer, *corners in sources:
+        x1, y1, x2, y2 = (int(v) / 1000 for v in corners)
+        boxes.setdefault(layer, []).append((x1, y1, x2, y2))
+
+    def on_source(layer, x, y):
+        return any(x1 - 1e-6 <= x <= x2 + 1e-6 and y1 - 1e-6 <= y <= y2 + 1e-6
+                   for x1, y1, x2, y2 in boxes.get(layer, ()))
+
     total = 0.0
+    edges = 0
     with need(path).open() as stream:
         reader = csv.reader(stream)
         header = next(reader)
@@ -501,14 +515,19 @@ def rail_current(path, layer):
         for number, row in enumerate(reader, 2):
             if len(row) != 7:
                 raise Unreadable(f"{path}:{number}: unparsed line")
-            if row[0] != row[3] and layer in (row[0], row[3]):
-                other = row[3] if row[0] == layer else row[0]
-                if below not in (None, other):
-                    raise Unreadable(f"{path}: {layer} joins both {below} and {other}")
-                below = other
-                total += float(row[6])
-    if below is None:
-        raise Unreadable(f"{path}: no cut below {layer}")
+            if row[0] not in boxes and row[3] not in boxes:
+                continue
+            try:
+                first = on_source(row[0], float(row[1]), float(row[2]))
+                second = on_source(row[3], float(row[4]), float(row[5]))
+                current = float(row[6])
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: unparsed line") from None
+            if first != second:
+                total += current
+                edges += 1
+    if edges == 0:
+        raise Unreadable(f"{path}: no resistor leaves a source")
     return total
 
 
@@ -535,7 +554,7 @@ def power_rows(build, runs, lefs, report):
                 fed = f"along its {layer} pins"
             else:
                 fed = f"{len(sources)} sources on {'/'.join(sorted(source_layers))}"
-            amperes = rail_current(folder / f"{name}.current.csv", layer)
+            amperes = rail_current(folder / f"{name}.current.csv", sources)
             expected = log["watts"] / supply
             if abs(amperes - expected) > 0.02 * expected:
                 raise Unreadable(f"{folder}/{name}.current.csv: {amperes * 1000:.1f} mA against "
