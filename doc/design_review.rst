@@ -286,9 +286,9 @@ is marked so.
        and keep their data 35 ps after its edge, and its modulator inputs
        may change 15 ps before it (Bohol-HBF specification, Partition views
        and budgets), within the partition's own margin. The top's hold
-       buffers fell to 7.09% and every functional budget holds. The shift
-       mode's minimums were not moved, and the modulator inputs are 4.5 ps
-       under theirs there (open, signoff/pending).
+       buffers fell to 7.09% (top-rc1) and 6.41% (top-rc2). The shift
+       mode's minimums equal the functional ones, and every budget of
+       both modes holds in the flat run of top-rc2 and hs-rc2.
      - ``scripts/flat_correlation.py`` and ``scripts/cell_mix.py`` on runs
        top-rc1 and hs-rc1 (runs/release-1.0.rst), trial top-b1
    * - DR-30

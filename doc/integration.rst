@@ -10,14 +10,12 @@ and its ports and registers in the Bohol-HBF interface.
 The tables in these notes are written by ``scripts/integration_tables.py``
 from a build and our checks on it, and each names the run that made it::
 
-    make integration-tables BUILD=<build> CHECKS=<checks> TOP_RUN=top-r9 PARTITION_RUN=hs-e2
+    make integration-tables BUILD=<build> CHECKS=<checks> TOP_RUN=top-rc2 PARTITION_RUN=hs-rc2
 
-The tables shown come from runs top-r9 and hs-e2. On the release build's
-runs top-rc1 and hs-rc1 the generator stops at the top's supply current
-(265.6 mA summed through the cuts against 254.3 mA from the power), because
-its sum assumes a feed over the whole top layer and sign-off now feeds the
-top at its bumps. Until it is mended the tables keep the older runs. A release build replaces
-them with its own, and the generator stops with a message, and writes
+The tables shown come from runs top-rc2 and hs-rc2, the release 1.0 build
+(runs/release-1.0.rst). The top's supply current is the current that leaves
+its bump sources, which agrees with the power figure (254.0 mA against
+254.3 mA on top-rc1). The generator stops with a message, and writes
 nothing, when a file is missing or a line is not understood
 (runs/integration-tables.rst).
 
@@ -104,7 +102,7 @@ The partition's budgets matter to the chip only through the top, which is
 timed on the partition's views. Its north and modulator outputs leave the
 top 600 ps and keep their data 35 ps after the edge, and its modulator
 inputs may change 15 ps before it (Bohol-HBF specification, Partition views
-and budgets). The tables below are of run hs-e2, built before that change.
+and budgets), in both modes. The tables below are of run hs-rc2, built with them.
 
 .. include:: integration_tables.rst
    :start-after: .. _integration-budgets-hbf_subarray-func:
@@ -282,15 +280,7 @@ its slang front end, Verilator and Icarus Verilog.
 Open items
 ----------
 
-The partition is signed off (run hs-rc1) and the top is not (run top-rc1).
-These items are open (signoff/pending, README status):
+Both levels are signed off (runs hs-rc2 and top-rc2, SIGNOFF PASS with
+``--release``) and signoff/pending has no row. These limits stay open:
 
-#. The top misses sign-off's 320 ps slew limit at SS by 3.7 ps at two
-   pins of long nets whose drivers already have their SLVT flavour.
-#. In shift mode the modulator inputs' data reaches the partition 4.5 ps
-   before its edge, under that mode's minimum of 0 ps. The functional
-   minimum is -15 ps, and the shift-mode minimum should equal it.
-#. Release 1.0 is not tagged until a clean build passes both.
-#. ``scripts/integration_tables.py`` stops at the top's supply current of a
-   build fed at its bumps, so these tables are of runs top-r9 and hs-e2.
 #. Insertion delay at TT is not measured by our checks.

@@ -6,13 +6,12 @@ Release 1.0
 
 Release 1.0 is the ``bohol_hbf`` block, 542.16 x 178.20 um in ASAP7, with
 four hardened ``hbf_subarray`` partitions of 123.12 x 82.08 um, at a 1.0 GHz
-``core_clk``. It will be tagged ``v1.0`` once one ``make signoff`` and
-``make handoff`` of a clean checkout give both levels SIGNOFF PASS and our
-own checks pass. Its first build (runs/release-1.0.rst) signed off the
-partition, but the top missed the slew limit at two pins and the flat run
-found the top's side of one partition budget over, so it has not been
-released. The views that this build wrote are committed under
-``handoff/``.
+``core_clk``, tagged ``v1.0``. One ``make signoff`` and ``make handoff`` of a
+clean checkout built it (runs hs-rc2 and top-rc2, runs/release-1.0.rst),
+and ``signoff run --release`` gave SIGNOFF PASS at both levels, with every
+check of our own passing, the flat run's among them. The first release
+build (runs hs-rc1 and top-rc1) is not released: the top missed the slew
+limit at two pins and one shift-mode partition budget was over.
 
 Hand-off contents
 ~~~~~~~~~~~~~~~~~
@@ -65,8 +64,8 @@ Known limits
 * Two mutant equivalence proofs leave out part of the interface's legal
   inputs (runs/mutants.rst).
 
-Open before release
-~~~~~~~~~~~~~~~~~~~
+Open
+~~~~
 
-The items of signoff/pending: the top's two slew misses at SS and the flat
-run's partition budgets.
+signoff/pending has no row. A repeat of the clean build at the release
+commit, compared with the committed manifest, has not run.

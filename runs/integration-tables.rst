@@ -35,3 +35,14 @@ change to ``constraints/hbf_subarray.sdc``, so its budget tables are those of
 the run and not of the head. Insertion delay at TT is not measured, since
 our clock tree checks run at SS and FF only. Sign-off's mean arrival, which
 the budgets count from, is given at all three corners.
+
+Release build
+-------------
+
+doc/integration_tables.rst was written anew from the release 1.0 build
+(runs top-rc2 and hs-rc2)::
+
+    make integration-tables TOP_RUN=top-rc2 PARTITION_RUN=hs-rc2
+
+It ended with ``wrote doc/integration_tables.rst``; the top's supply
+current is now read as the current leaving its bump sources (27a0311).

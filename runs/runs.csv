@@ -39,3 +39,5 @@ top-r9,bohol_hbf,GDS and sign-off,30.2,0,6.6,0,0,745,5337,20.8,rows beside the p
 top-b1,bohol_hbf,GDS; timing only,24.8,0,1.7,0,,724,,,trial of the moved partition budgets on hs-e2's layout (its final SDC edited to them): hold buffers 5.60% (394) against 11.72%; flat budgets: north out 610.0/600 over and mod in 5.0 ps under the shift-mode minimum; diagnostic
 hs-rc1,hbf_subarray,GDS and sign-off,10.2,0,10.0,0,0,5049,39067,26.9,release 1.0 build from a clean checkout (d540c41 then 23b783c) with the moved budgets; SIGNOFF PASS 28 and with --release 30 (views committed and compared); hold buffers 3.45%
 top-rc1,bohol_hbf,GDS and sign-off,41.6,0,9.1,0,0,724,5149,19.2,release 1.0 build on hs-rc1; SIGNOFF FAIL on electrical only (two nets 323.7 ps over 320 at SS); IR 1.91% fed at the bumps; hold buffers 7.09% (441); corrected top views 2972 figures a corner with no difference
+hs-rc2,hbf_subarray,GDS and sign-off,4.5,0,10.0,0,0,5049,39073,26.9,release 1.0 build from a clean checkout (27a0311) with shift-mode minimums equal to the functional ones; SIGNOFF PASS 30 with --release at 4710413; hold buffers 3.45%
+top-rc2,bohol_hbf,GDS and sign-off,24.7,0,13.2,0,0,740,5305,20.3,release 1.0 build on hs-rc2 with slew repaired after the global route's timing repair; SIGNOFF PASS 31 with --release at 4710413; worst slew 312.4 ps at SS; IR 1.91%; hold buffers 6.41% (459); flat budgets PASS

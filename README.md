@@ -13,72 +13,72 @@ hardened partition `hbf_subarray`, each with two delay-line register files.
 
 ![bohol_hbf routed: four partitions in a row along the south edge, the six weight SRAMs at the north edge](runs/bohol_hbf_routed.png)
 
-*The routed top (run top-rc1): the four `hbf_subarray` partitions in a row
+*The routed top (run top-rc2): the four `hbf_subarray` partitions in a row
 along the south edge, the six weight SRAMs at the north edge, the top's
 logic between them, coloured by unit. runs/hbf_subarray_routed.png shows a
-partition (run hs-rc1), runs/bohol_hbf_clock_tree.png the top's clock tree
+partition (run hs-rc2), runs/bohol_hbf_clock_tree.png the top's clock tree
 and runs/bohol_hbf_density.png its cell density.*
 
 Status
 ------
 
-Release 1.0 is not out. Its first build, `make signoff` from a clean
-checkout (runs/release-1.0.rst), gave the partition `hbf_subarray` SIGNOFF
-PASS (run hs-rc1, 28 checks, and 30 with `--release`, the committed views
-compared), but the top `bohol_hbf` (run top-rc1) SIGNOFF FAIL: two long
-nets end 3.7 ps over the 320 ps slew limit at SS, and every other check
-passes. Both stand in signoff/pending with the flat run's budget check
-(below). The build started at commit d540c41 and ran on from 23b783c; every
-figure below comes from it unless a row names another run.
+Release 1.0 is out, tagged `v1.0`. One `make signoff` of a clean checkout
+of 27a0311 (runs/release-1.0.rst) built both levels in 2 h 19 min, and
+`signoff run --release` at 4710413, with that build's views and figures
+committed, gave SIGNOFF PASS at both levels: the partition `hbf_subarray`
+(run hs-rc2, 30 checks) and the top `bohol_hbf` (run top-rc2, 31 checks,
+the partition's verdict read). Every check of our own passes, the flat
+run's among them, and signoff/pending has no row. `make handoff` collected
+24 files, and the small views and the manifest are committed under
+handoff/ (1670471). Every figure below comes from this build unless a row
+names another run.
 
-What changed in this build: the partition's north and modulator outputs
-leave the top 600 ps and keep their data 35 ps after the edge, and its
-modulator inputs may change 15 ps before it (specification, Partition
-views and budgets). The top's hold buffers fell from 11.72% of its cell
-area (run top-r9) to 7.09%. Sign-off now feeds the top's IR check at the
-bumps of the plan, 35 um apart per rail (runs/ir-bumps.rst), where it had
-fed the whole M9 straps. The top's own hand-off timing models are
-corrected from its layout and checked like the partition's (2,972 figures
-at each corner, no difference). The RTL is frozen at be59723 with both
-outlines (doc/specification.rst, RTL freeze). Figures name the run that
-made them; runs/ holds each run's record.
+What changed since the first release build (runs hs-rc1 and top-rc1,
+which failed on two slew pins and one shift-mode budget): the partition's
+shift-mode minimums equal the functional ones (35 ps output hold, 15 ps
+early modulator inputs), and the top's global route keeps the design
+repair's buffers and repairs slew again after the timing repair
+(specification, Partition views and budgets; flow/bohol_hbf/config.mk).
+The RTL is frozen at be59723 with both outlines (doc/specification.rst,
+RTL freeze). Figures name the run that made them; runs/ holds each run's
+record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | sign-off bench, hs-rc1 and top-rc1 |
+| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | sign-off bench, hs-rc2 and top-rc2 |
 | lowest lane rate | at least 491.5 MS/s | 491.52 | same |
 | RE pair to modulator port | at most 10 cycles | exactly 8 on every pair | bench `+test=workload` |
-| bench runs | 12 runs under 40 s | 12 pass on the RTL, and on both netlists of each level from all ones and three random starts | sign-off bench and gatesim, hs-rc1 and top-rc1 |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95%; the five survivors proved equivalent (`make proofs`) | sign-off mutants, hs-rc1 and top-rc1; runs/mutants.rst |
-| coverage | 90% of lines and branches | partition 98.4% and 96.5%; top 98.6% of lines | sign-off coverage, hs-rc1 and top-rc1 |
-| flat against hierarchical | agree; partition budgets hold | 20 worst endpoints per level within 5.5 ps in func; in shift one difference of 37.8 ps, the reset bound at a partition's `core_rst_n` (659.7 ps of slack left); every functional budget within (north outputs 566.8 of 600 ps); the modulator inputs 4.5 ps under their shift-mode hold minimum of 0 | checks-flat, top-rc1 and hs-rc1 (open) |
-| timing views against layout | within 2% or 2 ps | partition 1,206 and top 2,972 figures a corner, none outside, SS, TT and FF | view_check.tcl, hs-rc1 and top-rc1 |
-| known-risk paths | met | every group met in each level and flat, least setup 79.2 ps (`fh_ready`, flat), least hold 10.2 ps (the partition's register-file address pins) | risk_paths.tcl, hs-rc1 and top-rc1 |
-| setup WNS / TNS, func, SS | met | partition +10.2 ps / 0, top +41.6 ps / 0, flat +12.2 ps / 0 | sign-off slack, hs-rc1 and top-rc1; checks-flat |
-| hold WNS, FF | met | partition +10.0 ps, top +9.1 ps, flat +9.1 ps | same |
-| `core_clk` insertion | at most 600 ps | 464.9 ps through the hierarchy at SS; partition 303.4 ps alone, the top's registers 464.9 ps | checks-flat, checks-LEVEL |
+| bench runs | 12 runs under 40 s | 12 pass on the RTL, and on both netlists of each level from all ones and three random starts | sign-off bench and gatesim, hs-rc2 and top-rc2 |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95%; the five survivors proved equivalent (`make proofs`) | sign-off mutants, hs-rc2 and top-rc2; runs/mutants.rst |
+| coverage | 90% of lines and branches | partition 98.4% and 96.5%; top 98.6% and 97.3% | sign-off coverage, hs-rc2 and top-rc2 |
+| flat against hierarchical | agree; partition budgets hold | 20 worst endpoints per level within 6.1 ps in func; in shift one difference of 40.2 ps, the reset bound at a partition's `core_rst_n` (647.3 ps of slack left); every budget within in both modes (north outputs 591.3 of 600 ps, modulator inputs' earliest -1.5 against -15 ps) | checks-flat, top-rc2 and hs-rc2 |
+| timing views against layout | within 2% or 2 ps | partition 1,206 and top 2,972 figures a corner, none outside, SS, TT and FF | view_check.tcl, hs-rc2 and top-rc2 |
+| known-risk paths | met | every group met in each level and flat, least setup 21.4 ps (`fh_ready`, flat), least hold 10.0 ps (the partition's delay accumulator) | risk_paths.tcl, hs-rc2 and top-rc2 |
+| setup WNS / TNS, func, SS | met | partition +4.5 ps / 0, top +24.7 ps / 0, flat +6.6 ps / 0 | sign-off slack, hs-rc2 and top-rc2; checks-flat |
+| hold WNS, FF | met | partition +10.0 ps, top +13.2 ps, flat +10.0 ps | same |
+| `core_clk` insertion | at most 600 ps | 494.7 ps through the hierarchy at SS; partition 303.6 ps alone, the top's registers 494.7 ps | checks-flat, checks-LEVEL |
 | `dfe_clk` insertion | at most 350 ps | 101.8 ps through the hierarchy; partition 76.6 ps | same |
-| skew in a partition / across the hierarchy | 80 / 100 ps | 56.6 ps / 70.0 ps; the top's own registers 52.0 ps | checks-flat and checks-bohol_hbf |
-| scheduled offsets | within 120 ps, measured within 15 ps of plan | six weight SRAM clocks, -60.7 to -58.8 ps against -60 from the top's registers; one row per pin in runs/skew_table.csv | checks-bohol_hbf |
-| port registers against the mean arrival | 5% of the period (50 ps), sign-off's clocks check | partition 24.2 ps, top 19.2 ps | sign-off clocks |
-| clock-pin slew at TT | 60 ps | partition 31.5 ps, top 44.6 ps | sign-off clocks |
-| data slew at SS | 320 ps | partition met; top 323.7 ps at two pins (open) | sign-off electrical |
-| hold buffers | under 8% of cell area per level | partition 3.45%; top 7.09%, 441 buffers | checks-LEVEL |
-| SLVT share of cells | at most 28% | partition 26.9%, top 19.2% | checks-LEVEL |
+| skew in a partition / across the hierarchy | 80 / 100 ps | 56.7 ps / 88.7 ps; the top's own registers 71.3 ps | checks-flat and checks-bohol_hbf |
+| scheduled offsets | within 120 ps, measured within 15 ps of plan | six weight SRAM clocks, -64.4 to -59.5 ps against -60 from the top's registers; one row per pin in runs/skew_table.csv | checks-bohol_hbf |
+| port registers against the mean arrival | 5% of the period (50 ps), sign-off's clocks check | partition 24.2 ps, top 40.2 ps | sign-off clocks |
+| clock-pin slew at TT | 60 ps | partition 31.6 ps, top 36.9 ps | sign-off clocks |
+| data slew at SS | 320 ps | partition 287 ps, top 312.4 ps | sign-off electrical |
+| hold buffers | under 8% of cell area per level | partition 3.45%; top 6.41%, 459 buffers | checks-LEVEL |
+| SLVT share of cells | at most 28% | partition 26.9%, top 20.3% | checks-LEVEL |
 | utilization of the level's own area | | partition 58.0%, top 47.7% (partitions counted as macros) | checks-LEVEL |
 | static IR drop per rail | 1% partition, 2% top | partition 0.42%; top 1.91% VDD and 1.79% VSS, fed at the bumps | sign-off ir (estimates, typical-only SRAM power) |
 | router DRC, deck DRC, LVS | none | 0 at both levels | sign-off routing, drc, lvs |
 | scan shift | every chain | 23 of 23 chains through the final netlists at 200 MHz | checks-bohol_hbf |
 | four-state reset | no unknown control output | 19 outputs known after reset, RTL and netlists | checks-bohol_hbf |
-| cells | plan corrected from synthesis: 34,562 a partition, 3,020 at the top, 141,268 in all (the plan said 24,000, 10,000, about 106,000) | 161,417 routed cells (4 x 39,067 and 5,149 of the top's own) | unit_size.py on the clean build of 43209e2, cell_mix; specification, Size |
-| power on the workload | | partition 35.2 mW, whole block 177.8 mW | sign-off power (estimates) |
+| cells | plan corrected from synthesis: 34,562 a partition, 3,020 at the top, 141,268 in all (the plan said 24,000, 10,000, about 106,000) | 161,597 routed cells (4 x 39,073 and 5,305 of the top's own) | unit_size.py on the clean build of 43209e2, cell_mix; specification, Size |
+| power on the workload | | partition 35.2 mW, whole block 177.9 mW | sign-off power (estimates) |
 
-What is open: the top's two slew misses and the flat run's budgets, both in
-signoff/pending, and so release 1.0 with its tag. Power and IR drop rest
-on the SRAMs' typical-only view and are estimates. The proof of top mutant
-113 leaves out core resets after start-up, and that of top 13 shift mode
-(runs/mutants.rst). The hand-off views of both levels from this build are
-committed under handoff/ and compared by sign-off's `[[rebuilt]]` entries.
+What is open: nothing in signoff/pending. Power and IR drop rest on the
+SRAMs' typical-only view and are estimates. The proof of top mutant 113
+leaves out core resets after start-up, and that of top 13 shift mode
+(runs/mutants.rst). Insertion delay at TT is not measured by our checks.
+A repeat of the clean build at the release commit, compared with the
+committed manifest, has not run.
 
 Layout of the repository
 ------------------------
