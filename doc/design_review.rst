@@ -290,7 +290,8 @@ is marked so.
        mode's minimums equal the functional ones, and every budget of
        both modes holds in the flat run of top-rc2 and hs-rc2.
      - ``scripts/flat_correlation.py`` and ``scripts/cell_mix.py`` on runs
-       top-rc1 and hs-rc1 (runs/release-1.0.rst), trial top-b1
+       top-rc2 and hs-rc2, and top-rc1 and hs-rc1 before them
+       (runs/release-1.0.rst), trial top-b1
    * - DR-30
      - Sign-off fed the top's supplies along the whole length of every M9
        strap, because its configuration named no sources. The top's 2% was
