@@ -29,6 +29,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
+# Host and tool versions of each stage, for the hand-off manifest
+environment = $(PYTHON) scripts/build_environment.py --out $(BUILD)/$(1)/environment/$(2).csv
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # The top is synthesized on the partition's views, and every top stage
@@ -79,6 +81,7 @@ $(eval $(call stage_hash,hbf_subarray,abstract,flow/scripts/write_views.tcl,Timi
 
 # Synthesis
 $(BUILD)/%/stamps/synth.done: $(BUILD)/%/stamps/synth.hash
+	$(call environment,$*,synth)
 	$(call orfs,$*,$(NUM_CORES)) clean_synth
 	$(call orfs,$*,$(NUM_CORES)) synth
 	touch $@
@@ -86,6 +89,7 @@ $(BUILD)/%/stamps/synth.done: $(BUILD)/%/stamps/synth.hash
 # Floorplan: outline, macros and pins from the synthesized database, then
 # the stock steps with our hooks
 $(BUILD)/%/stamps/floorplan.done: $(BUILD)/%/stamps/synth.done $(BUILD)/%/stamps/floorplan.hash
+	$(call environment,$*,floorplan)
 	$(OPENROAD_EXE) -python -exit -no_splash flow/scripts/floorplan.py $* \
 	  $(call results,$*)/1_synth.odb $(BUILD)/$*/floorplan
 	$(call orfs,$*,$(NUM_CORES)) do-floorplan
@@ -93,11 +97,13 @@ $(BUILD)/%/stamps/floorplan.done: $(BUILD)/%/stamps/synth.done $(BUILD)/%/stamps
 
 # Global placement, the part that CI runs
 $(BUILD)/%/stamps/global_place.done: $(BUILD)/%/stamps/floorplan.done $(BUILD)/%/stamps/place.hash
+	$(call environment,$*,global_place)
 	$(call orfs,$*,$(NUM_CORES)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 # Detailed placement, with setup repair ahead of it (place_repair.tcl)
 $(BUILD)/%/stamps/place.done: $(BUILD)/%/stamps/global_place.done
+	$(call environment,$*,place)
 	$(call orfs,$*,$(NUM_CORES)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
@@ -173,17 +179,20 @@ $(eval $(call stage_hash,hbf_subarray,views,$(views_inputs),Views))
 # Clock tree, with setup and hold repair in its POST_CTS_TCL
 $(BUILD)/hbf_subarray/stamps/cts.done: $(BUILD)/hbf_subarray/stamps/place.done \
     $(BUILD)/hbf_subarray/stamps/cts.hash
+	$(call environment,hbf_subarray,cts)
 	$(call orfs,hbf_subarray,$(NUM_CORES)) do-4_1_cts do-4_cts
 	touch $@
 
 # Global route, kept apart so that a run can be judged before detailed routing
 $(BUILD)/hbf_subarray/stamps/grt.done: $(BUILD)/hbf_subarray/stamps/cts.done \
     $(BUILD)/hbf_subarray/stamps/route.hash
+	$(call environment,hbf_subarray,grt)
 	$(call orfs,hbf_subarray,$(NUM_CORES)) do-5_1_grt
 	touch $@
 
 # Detailed route and filler cells
 $(BUILD)/hbf_subarray/stamps/route.done: $(BUILD)/hbf_subarray/stamps/grt.done
+	$(call environment,hbf_subarray,route)
 	$(call orfs,hbf_subarray,$(NUM_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -193,6 +202,7 @@ $(BUILD)/hbf_subarray/stamps/route.done: $(BUILD)/hbf_subarray/stamps/grt.done
 eco_inputs = flow/scripts/eco_timing.tcl flow/scripts/eco_apply.tcl constraints/$(1).sdc flow/skew_schedule.csv
 $(foreach level,$(LEVELS),$(eval $(call stage_hash,$(level),eco,$(call eco_inputs,$(level)),ECO)))
 $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.hash
+	$(call environment,$*,eco)
 	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl ECO_SESSION=1 \
 	  RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(BUILD)/$*/eco.rpt
 	$(call orfs,$*,$(NUM_CORES)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_apply.tcl ECO_SESSION=1 \
@@ -202,6 +212,7 @@ $(BUILD)/%/stamps/eco.done: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/eco.h
 # Extraction, final report and GDS
 $(BUILD)/hbf_subarray/stamps/final.done: $(BUILD)/hbf_subarray/stamps/eco.done \
     $(BUILD)/hbf_subarray/stamps/final.hash
+	$(call environment,hbf_subarray,final)
 	$(call orfs,hbf_subarray,$(NUM_CORES)) do-finish do-gds
 	touch $@
 
@@ -314,21 +325,25 @@ $(eval $(call stage_hash,bohol_hbf,final,flow/scripts/final_prepare.tcl,Finishin
 $(BUILD)/bohol_hbf/stamps/cts.done: $(BUILD)/bohol_hbf/stamps/place.done \
     $(BUILD)/bohol_hbf/stamps/cts.hash $(BUILD)/hbf_subarray/stamps/views.done \
     $(BUILD)/hbf_subarray/stamps/arrival.done
+	$(call environment,bohol_hbf,cts)
 	$(call orfs,bohol_hbf,$(NUM_CORES)) do-4_1_cts do-4_cts
 	touch $@
 
 $(BUILD)/bohol_hbf/stamps/grt.done: $(BUILD)/bohol_hbf/stamps/cts.done \
     $(BUILD)/bohol_hbf/stamps/route.hash
+	$(call environment,bohol_hbf,grt)
 	$(call orfs,bohol_hbf,$(NUM_CORES)) do-5_1_grt
 	touch $@
 
 $(BUILD)/bohol_hbf/stamps/route.done: $(BUILD)/bohol_hbf/stamps/grt.done
+	$(call environment,bohol_hbf,route)
 	$(call orfs,bohol_hbf,$(NUM_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The GDS merge takes the partition's own layout
 $(BUILD)/bohol_hbf/stamps/final.done: $(BUILD)/bohol_hbf/stamps/eco.done \
     $(BUILD)/bohol_hbf/stamps/final.hash $(BUILD)/hbf_subarray/stamps/final.done
+	$(call environment,bohol_hbf,final)
 	$(call orfs,bohol_hbf,$(NUM_CORES)) do-finish do-gds
 	touch $@
 

@@ -86,6 +86,16 @@ set_load 5 [all_outputs]
 # the functional ports, and the top's scan ports keep 1500 ps, which leaves
 # 500 ps for the route across the top.
 #
+# Four groups then got more of the cycle where the top used nearly all of
+# its share and we had slack to spare. The top's flat paths used 498.9 ps of
+# the modulator inputs' 500, 591.3 ps of the north outputs' 600 and 493.7
+# ps of the scan inputs' 500 in runs top-rc2 and hs-rc2, and a clean
+# rebuild of the same commit used 500.7 ps at the modulator inputs. Those
+# go to 520, 620 and 540 ps, and the lane outputs, which used 1039.6 ps of
+# 1050, to 1100 ps, so that a rebuild that moves by a few ps still meets
+# them. On our side the modulator inputs had the least to spare, about
+# 11 ps at SS in hs-rc2, so the flow's repair takes up the other 9 ps.
+#
 # The minimums are the same in both modes. The top is built once for both,
 # and its paths to and from us do not change with the mode: with a zero
 # minimum in shift mode, the modulator inputs' data, allowed 15 ps early in
@@ -101,12 +111,14 @@ if {$sdc_mode eq "shift"} {
   set modulator_budget 2000
   set modulator_out_budget 2000
   set lane_budget 2000
+  set scan_budget 2000
 } else {
   set north_budget 500
-  set north_out_budget 600
-  set modulator_budget 500
+  set north_out_budget 620
+  set modulator_budget 520
   set modulator_out_budget 600
-  set lane_budget 1050
+  set lane_budget 1100
+  set scan_budget 540
 }
 set output_hold 35
 set modulator_in_early 15
@@ -132,18 +144,18 @@ set_output_delay {*}$dfe_edge -max $lane_budget [get_ports lane_*]
 set_output_delay {*}$dfe_edge -min 0 [get_ports lane_*]
 
 # Scan chains
-# Chains 0 to 3 are on core_clk and chain 4 on dfe_clk. The ports keep the
-# north edge's budget in every mode, so that the first and last flop of each
-# chain have a requirement outside shift mode too.
+# Chains 0 to 3 are on core_clk and chain 4 on dfe_clk. The ports keep a
+# budget in every mode, so that the first and last flop of each chain have a
+# requirement outside shift mode too.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core_edge -max $north_budget $core_scan_in
+set_input_delay {*}$core_edge -max $scan_budget $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max $north_budget $core_scan_out
+set_output_delay {*}$core_edge -max $scan_budget $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$dfe_edge -max $north_budget [get_ports {scan_in[4]}]
+set_input_delay {*}$dfe_edge -max $scan_budget [get_ports {scan_in[4]}]
 set_input_delay {*}$dfe_edge -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$dfe_edge -max $north_budget [get_ports {scan_out[4]}]
+set_output_delay {*}$dfe_edge -max $scan_budget [get_ports {scan_out[4]}]
 set_output_delay {*}$dfe_edge -min 0 [get_ports {scan_out[4]}]
 
 # In the flow's own mode scan_en is free, so it takes the north budget from

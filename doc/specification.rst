@@ -490,23 +490,22 @@ counts both from the partition's registers and judges the lane budget.
 The partition's budgets are ours to share out within the top's. In
 functional mode they are, in ps from the partition's mean register arrival:
 
-===============================  ==========  ==========  ========================
-ports                            top's -max  top's -min  partition's spare, SS/FF
-===============================  ==========  ==========  ========================
-north inputs                     500         0           169.3 / 12.8
-``scan_in``                      500         0           262.6 / 11.2
-north outputs                    600         -35         186.5 / 17.6
-modulator inputs                 500         -15         52.7 / -0.3
-modulator outputs                600         -35         114.6 / 12.9
-lane outputs (``dfe_clk``)       1050        0           737.1 / 47.4
-===============================  ==========  ==========  ========================
+===============================  ==========  ==========  ==========================
+ports                            top's -max  top's -min  top's flat use, top-rc2
+===============================  ==========  ==========  ==========================
+north inputs                     500         0           480.7
+``scan_in``                      540         0           493.7
+north outputs                    620         -35         591.3
+modulator inputs                 520         -15         498.9 (earliest -1.5)
+modulator outputs                600         -35         485.1
+lane outputs (``dfe_clk``)       1100        0           1039.6
+===============================  ==========  ==========  ==========================
 
 A negative output minimum is a hold time that the partition keeps after its
 edge, and a negative input minimum lets the top's data change that much
-before it. The last column is the partition's slack at those ports under
-these budgets, timed on the routed partition of run hs-e2 before it was
-rebuilt with them; the modulator inputs' -0.3 ps is for the rebuild's hold
-repair to close.
+before it. The last column is the share of each budget that the flat paths
+used in the flat run of runs top-rc2 and hs-rc2, before the last change
+below.
 
 The first budgets were 500 ps and 0 on every north and modulator port, as
 derived for the top's 15 um strip, and the flat run of runs top-r9 and
@@ -517,9 +516,19 @@ minimum (264 hold buffers), and the modulator inputs' data arrived 2.0 ps
 before the partition's edge. Checked as the top checks a view, with the
 partition's clock pin early for setup and late for hold, no delay of a
 single strip buffer met both ends of the modulator inputs' old budget (run
-top-r8). The partition had the margin to give, so the outputs now leave
-the top 600 ps and keep their data 35 ps, and the modulator inputs may
-change 15 ps early.
+top-r8). The partition had the margin to give, so the outputs got 600 ps
+and keep their data 35 ps, and the modulator inputs may change 15 ps early.
+
+Release 1.0 met four budgets by less than two builds of one commit differ.
+The modulator inputs used 498.9 ps of 500 in top-rc2 and 500.7 ps in a
+clean rebuild of the same commit, and the north outputs, scan inputs and
+lane outputs kept 8.7, 6.3 and 10.4 ps. The top cannot shorten the
+modulator inputs' path, which is the chip's 450 ps outside and one strip
+buffer, so the budget moved to the partition's side. Those four groups now
+have 520, 620, 540 and 1100 ps, which leaves the top about 20 ps or more
+at each. The partition had the least to spare at the modulator inputs
+(``mod_re_ready``, about 11 ps at SS in hs-rc2), so its own repair takes
+up the other 9 ps there, above its guard band (Guard bands).
 
 In shift mode every port's maximum is 2000 ps and the minimums are the
 functional ones. The top is built once for both modes and its paths at these
@@ -704,6 +713,30 @@ the synthesized netlist, with every flop counted at its scan size:
    =========  ============================================================  ==================  ==================
 
 The die is 3.04:1.
+
+Guard bands
+-----------
+
+Two builds of the same flow inputs differed by 5.7 ps in the partition's
+setup slack and 9.1 ps in the top's (runs hs-rc2 and top-rc2 against a
+clean rebuild, runs/release-1.0.1.rst). The flow therefore closes each
+target that sign-off or our checks judge with a guard band over the bar.
+The bars stay where they are.
+
+=================================  ==============  =====================================================
+target                             bar             flow's target
+=================================  ==============  =====================================================
+setup at SS, each level            0 ps            +10 ps after the tree; the ECO swaps to SLVT below +2 ps
+hold at FF, partition              0 ps            +10 ps after the tree and in the ECO
+hold at FF, top                    0 ps            +15 ps after the tree, +10 ps in the ECO
+top's paths to partition ports     the budget      setup +10 ps and hold +15 ps against the budget views
+data slew at SS, partition         320 ps          repair keeps 10% in hand (288 ps)
+data slew at SS, top               320 ps          repair keeps 30% (224 ps); the ECO works drivers over 304 ps
+flat budget check                  the budget      the budget views' guard band; about 20 ps left at each moved budget
+=================================  ==============  =====================================================
+
+The lane outputs are not in the budget views, so their guard band is the
+60 ps that the move to 1100 ps left over the 1039.6 ps used in top-rc2.
 
 Sign-off
 --------

@@ -138,11 +138,13 @@ handoff_layout = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v _SS.spef _TT.spef 
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(call handoff_views,$(level)) $(call handoff_layout,$(level))) \
   $(HANDOFF_DIR)/bohol_hbf/skew_table.csv $(HANDOFF_DIR)/bohol_hbf/skew_table_flat.csv
 
-# Manifest: every file's size and checksums, the commit and the runs
+# Manifest: every file's size and checksums, the commit, the runs, and the
+# host and tools of each stage
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --repo $(ROOT) --commit $(HANDOFF_COMMIT) \
 	  $(addprefix --run ,$(HANDOFF_RUNS)) --signoff hbf_subarray=$(PARTITION_SIGNOFF) \
-	  --signoff bohol_hbf=$(TOP_SIGNOFF) --out $@
+	  --signoff bohol_hbf=$(TOP_SIGNOFF) $(foreach level,$(LEVELS),--environment $(level)=$(BUILD)/$(level)/environment) \
+	  --out $@
 
 handoff-views-hbf_subarray: $(call handoff_views,hbf_subarray)
 handoff-views-bohol_hbf: $(call handoff_views,bohol_hbf)

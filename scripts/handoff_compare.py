@@ -27,6 +27,7 @@ class Manifest:
         self.path = path
         self.commit = None
         self.runs = {}
+        self.environment = set()
         self.files = {}
         try:
             with open(path, newline="") as stream:
@@ -63,6 +64,10 @@ class Manifest:
             if not name or not note or name in self.runs:
                 return "a run without level or note, or a second one"
             self.runs[name] = note
+        elif kind in ("host", "tool"):
+            if not name or not note:
+                return "a host or tool row without name or value"
+            self.environment.add((kind, name, note))
         elif kind == "file":
             if not name or name in self.files or not size.isdigit():
                 return "no name, a second row or no size"
@@ -140,6 +145,15 @@ def main():
     print(f"commit: {committed.commit[0][:12]} committed, {rebuilt.commit[0][:12]} rebuilt ({rebuilt.commit[1]})")
     for level in sorted(set(committed.runs) | set(rebuilt.runs)):
         print(f"run of {level}: {committed.runs.get(level, 'none')} committed, {rebuilt.runs.get(level, 'none')} rebuilt")
+
+    # Host and tool differences explain a changed view; they fail nothing alone
+    if not committed.environment:
+        print("environment: the committed manifest records no host or tool")
+    for kind, name, note in sorted(committed.environment ^ rebuilt.environment):
+        side = "committed" if (kind, name, note) in committed.environment else "rebuilt"
+        print(f"environment differs, {side}: {kind} {name} {note}")
+    if committed.environment and committed.environment == rebuilt.environment:
+        print(f"environment: the same {len(rebuilt.environment)} host and tool rows")
 
     same = 0
     for name in sorted(set(committed.files) | set(rebuilt.files)):

@@ -115,6 +115,33 @@ def run_rows(runs, signoffs, files):
     return rows
 
 
+def environment_rows(folders):
+    """Host and tool rows from each level's stage records, with the stages where a value is not every stage's"""
+    seen = {}
+    stages = []
+    for level, folder in sorted(folders.items()):
+        names = sorted(name for name in os.listdir(folder) if name.endswith(".csv")) if os.path.isdir(folder) else []
+        if not names:
+            raise ValueError(f"{folder} holds no stage record of {level}")
+        for name in names:
+            stage = f"{level}:{name[:-4]}"
+            stages.append(stage)
+            with open(os.path.join(folder, name), newline="") as stream:
+                rows = list(csv.reader(stream))
+            if not rows or rows[0] != ["kind", "name", "value"]:
+                raise ValueError(f"{folder}/{name} is not a record of scripts/build_environment.py")
+            for row in rows[1:]:
+                if len(row) != 3 or row[0] not in ("host", "tool"):
+                    raise ValueError(f"{folder}/{name}: unparsed row {row}")
+                seen.setdefault((row[0], row[1]), {}).setdefault(row[2], []).append(stage)
+    result = []
+    for (kind, name), values in sorted(seen.items()):
+        for value, where in sorted(values.items()):
+            scope = "every stage" if len(where) == len(stages) else "stages " + " ".join(where)
+            result.append([kind, name, "", "", "", f"{value} ({scope})"])
+    return result
+
+
 def pairs(values, what):
     table = {}
     for value in values:
@@ -132,6 +159,8 @@ def main():
     parser.add_argument("--commit", default="HEAD", help="commit that the views were built from")
     parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN, the run record of a level")
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=FOLDER, a level's sign-off output")
+    parser.add_argument("--environment", action="append", default=[],
+                        help="LEVEL=FOLDER, the stage records of scripts/build_environment.py")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -153,6 +182,11 @@ def main():
 
         rows = [commit_row(args.repo, args.commit)]
         rows += run_rows(pairs(args.run, "--run"), pairs(args.signoff, "--signoff"), checksums)
+        environments = pairs(args.environment, "--environment")
+        missing = sorted(set(pairs(args.signoff, "--signoff")) - set(environments))
+        if missing:
+            raise ValueError(f"no stage records named for {', '.join(missing)} (--environment LEVEL=FOLDER)")
+        rows += environment_rows(environments)
         rows += listed
     except (OSError, ValueError, subprocess.CalledProcessError, json.JSONDecodeError) as error:
         print(f"FAIL: {error}")

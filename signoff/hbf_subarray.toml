@@ -20,8 +20,9 @@ vars = { HBF_SDC_MODE = "shift" }
 
 # Port budgets
 # The top's budgets less its south strip and route, as derived in the SDC:
-# the outputs leave the top 600 ps and keep their data 35 ps after the
-# edge, and the modulator inputs may change 15 ps before it.
+# the outputs leave the top 600 ps (the north outputs 620) and keep their
+# data 35 ps after the edge, and the modulator inputs get 520 ps and may
+# change 15 ps before it.
 [[timing.port]]
 name = ["core_clk", "dfe_clk"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -30,14 +31,14 @@ driver = "BUFx4_ASAP7_75t_R"
 name = ["re_*", "cfg_*", "sym_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [-0.035, 0.6]
+output_ns = [-0.035, 0.62]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["mod_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.5]
+input_ns = [-0.015, 0.52]
 output_ns = [-0.035, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -45,7 +46,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["lane_*"]
 modes = ["func"]
-output_ns = [0.0, 1.05]
+output_ns = [0.0, 1.1]
 load_ff = 5.0
 
 # Resets are bounded by set_max_delay.
@@ -55,13 +56,13 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Scan ports keep the north edge's budget outside shift mode too, so that the
-# chains' ends are constrained endpoints in every mode.
+# Scan ports keep a budget outside shift mode too, so that the chains' ends
+# are constrained endpoints in every mode.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -92,7 +92,10 @@ export IO_PLACER_V = M5
 
 # Clock tree and after
 # The flow's hold at the fronthaul inputs read 10 ps better than sign-off's
-# (run top-r2), so the top repairs hold to 15 ps.
+# (run top-r2), so the top repairs hold to 15 ps. Setup is repaired to a
+# guard band of 10 ps after the tree, against the partitions' budget views
+# too, so that the top keeps 10 ps inside each port budget.
+export SETUP_GUARD_BAND  = 10
 export HOLD_SLACK_MARGIN = 15
 # The builder makes the top's register tree alone. POST_CTS_TCL adds the
 # partitions' spine, delays the register tree to their mean register
@@ -119,9 +122,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_prepare_bohol_hbf.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slew_repair.tcl
 
 # ECO
-# The routed top works hold up to 5 ps at FF and setup up to 2 ps at SS, and
-# strengthens drivers within 5% of the 320 ps slew limit
-export ECO_HOLD_MARGIN     = 5
+# The routed top works hold up to 10 ps at FF, the partition's guard band,
+# and setup up to 2 ps at SS, and strengthens drivers within 5% of the
+# 320 ps slew limit
+export ECO_HOLD_MARGIN     = 10
 export ECO_HOLD_KEEP_SETUP = 20
 export ECO_SETUP_MARGIN    = 2
 export ECO_SLEW_LIMIT      = 320

@@ -51,6 +51,8 @@ export MAX_ROUTING_LAYER   = M6
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+# Design repair keeps 10% of the 320 ps slew limit in hand
+export SLEW_MARGIN = 10
 # Chains are stitched by location after the first placement, so that the
 # timing-driven placement sees them. Each clock port has its own chains.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -63,6 +65,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Clock tree and after
+# Guard bands over sign-off's zero slack, so that a build that moves by a
+# few ps still passes: setup is repaired to 10 ps after the tree, and hold
+# to 10 ps there and in the ECO.
+export SETUP_GUARD_BAND  = 10
 export HOLD_SLACK_MARGIN = 10
 # Repair waits for POST_CTS_TCL, which reads the SDC again with the tree
 # built so that port budgets count from the mean register arrival

@@ -629,9 +629,10 @@ foreach key [lsort [array names ::clock_arrival::chosen core_clk,*]] {
 # area than the smallest buffer, which repair uses otherwise: hold repair to
 # 15 ps took 966 buffers, 9.56% of the top's cell area, in run top-r3. The
 # platform keeps them from synthesis and placement, and only this repair
-# may use them.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+# may use them. Setup is first repaired to its guard band without them.
 estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_GUARD_BAND) -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 # Repair picks the one buffer with the most delay for its area, HB4xp67,
 # and stops at endpoints where that much delay would break setup (hold 1.3
