@@ -183,11 +183,14 @@ $(BUILD)/hbf_subarray/stamps/cts.done: $(BUILD)/hbf_subarray/stamps/place.done \
 	$(call orfs,hbf_subarray,$(NUM_CORES)) do-4_1_cts do-4_cts
 	touch $@
 
-# Global route, kept apart so that a run can be judged before detailed routing
+# Global route, kept apart so that a run can be judged before detailed
+# routing. It runs on one thread: at 8, the timing repair on incremental
+# global routes came out two ways from one database (runs/release-1.0.1.rst).
+GRT_CORES := 1
 $(BUILD)/hbf_subarray/stamps/grt.done: $(BUILD)/hbf_subarray/stamps/cts.done \
     $(BUILD)/hbf_subarray/stamps/route.hash
 	$(call environment,hbf_subarray,grt)
-	$(call orfs,hbf_subarray,$(NUM_CORES)) do-5_1_grt
+	$(call orfs,hbf_subarray,$(GRT_CORES)) do-5_1_grt
 	touch $@
 
 # Detailed route and filler cells
@@ -332,7 +335,7 @@ $(BUILD)/bohol_hbf/stamps/cts.done: $(BUILD)/bohol_hbf/stamps/place.done \
 $(BUILD)/bohol_hbf/stamps/grt.done: $(BUILD)/bohol_hbf/stamps/cts.done \
     $(BUILD)/bohol_hbf/stamps/route.hash
 	$(call environment,bohol_hbf,grt)
-	$(call orfs,bohol_hbf,$(NUM_CORES)) do-5_1_grt
+	$(call orfs,bohol_hbf,$(GRT_CORES)) do-5_1_grt
 	touch $@
 
 $(BUILD)/bohol_hbf/stamps/route.done: $(BUILD)/bohol_hbf/stamps/grt.done

@@ -719,24 +719,29 @@ Guard bands
 
 Two builds of the same flow inputs differed by 5.7 ps in the partition's
 setup slack and 9.1 ps in the top's (runs hs-rc2 and top-rc2 against a
-clean rebuild, runs/release-1.0.1.rst). The flow therefore closes each
-target that sign-off or our checks judge with a guard band over the bar.
-The bars stay where they are.
+clean rebuild, runs/release-1.0.1.rst). Global routing now runs on one
+thread, which removed that difference, and the flow closes each target
+that sign-off or our checks judge with a guard band over the bar. The bars
+stay where they are.
 
 =================================  ==============  =====================================================
 target                             bar             flow's target
 =================================  ==============  =====================================================
-setup at SS, each level            0 ps            +10 ps after the tree; the ECO swaps to SLVT below +2 ps
+setup at SS, partition             0 ps            +10 ps in the ECO (SLVT on every cell of a path under it)
+setup at SS, top                   0 ps            +10 ps after the tree and in the ECO
 hold at FF, partition              0 ps            +10 ps after the tree and in the ECO
 hold at FF, top                    0 ps            +15 ps after the tree, +10 ps in the ECO
 top's paths to partition ports     the budget      setup +10 ps and hold +15 ps against the budget views
-data slew at SS, partition         320 ps          repair keeps 10% in hand (288 ps)
+data slew at SS, partition         320 ps          the ECO gives SLVT drivers to pins over 304 ps
 data slew at SS, top               320 ps          repair keeps 30% (224 ps); the ECO works drivers over 304 ps
 flat budget check                  the budget      the budget views' guard band; about 20 ps left at each moved budget
 =================================  ==============  =====================================================
 
 The lane outputs are not in the budget views, so their guard band is the
 60 ps that the move to 1100 ps left over the 1039.6 ps used in top-rc2.
+Where the ECO has no faster flavour left, a figure can end inside its
+guard band and still meet the bar. The release records give each figure
+against both.
 
 Sign-off
 --------

@@ -122,12 +122,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_prepare_bohol_hbf.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slew_repair.tcl
 
 # ECO
-# The routed top works hold up to 10 ps at FF, the partition's guard band,
-# and setup up to 2 ps at SS, and strengthens drivers within 5% of the
+# The routed top works hold up to 10 ps at FF and setup up to 10 ps at SS,
+# the partition's guard bands, and strengthens drivers within 5% of the
 # 320 ps slew limit
 export ECO_HOLD_MARGIN     = 10
 export ECO_HOLD_KEEP_SETUP = 20
-export ECO_SETUP_MARGIN    = 2
+export ECO_SETUP_MARGIN    = 10
 export ECO_SLEW_LIMIT      = 320
 # The top's registers spread over 87.6 ps of late arrival at SS and the
 # partitions' over 56.3 ps, the top's reaching later. With the two means

@@ -51,8 +51,6 @@ export MAX_ROUTING_LAYER   = M6
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
-# Design repair keeps 10% of the 320 ps slew limit in hand
-export SLEW_MARGIN = 10
 # Chains are stitched by location after the first placement, so that the
 # timing-driven placement sees them. Each clock port has its own chains.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -65,10 +63,6 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Clock tree and after
-# Guard bands over sign-off's zero slack, so that a build that moves by a
-# few ps still passes: setup is repaired to 10 ps after the tree, and hold
-# to 10 ps there and in the ECO.
-export SETUP_GUARD_BAND  = 10
 export HOLD_SLACK_MARGIN = 10
 # Repair waits for POST_CTS_TCL, which reads the SDC again with the tree
 # built so that port budgets count from the mean register arrival
@@ -89,10 +83,12 @@ export VT_RECOVER_SLACK = 30
 # Hold inside the partition reads a few ps worse in the flat top than alone
 # (2.8 ps flat against 5.3 ps alone at FF on run hs-r1), so the ECO works
 # hold up to 10 ps at FF by slower flavours on cells with 20 ps of setup to
-# spare, and setup up to 2 ps at SS by SLVT.
+# spare. Setup gets the same guard band of 10 ps at SS by SLVT, and drivers
+# of pins within 5% of the 320 ps slew limit take SLVT too.
 export ECO_HOLD_MARGIN     = 10
 export ECO_HOLD_KEEP_SETUP = 20
-export ECO_SETUP_MARGIN    = 2
+export ECO_SETUP_MARGIN    = 10
+export ECO_SLEW_LIMIT      = 320
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

@@ -139,10 +139,7 @@ foreach line [split [read $schedule] "\n"] {
 close $schedule
 
 # Setup and hold repair
-# Setup first to the guard band. The joint pass then keeps hold repair from
-# spending setup slack only below zero, as before.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_GUARD_BAND) -repair_tns 100 -verbose
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 
 detailed_placement
