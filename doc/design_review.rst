@@ -4,8 +4,9 @@ Bohol-HBF design review
 Before design work the plan was reviewed against the requirements. The review
 worked concrete cases through the plan and kept only faults it could show.
 DR-1 to DR-13 come from that review, DR-14 to DR-19 from a second review
-of the revised plan, and DR-20 to DR-31 from a review of the signed-off
-levels for hand-off. Every fix is part of the specification.
+of the revised plan, DR-20 to DR-31 from a review of the signed-off
+levels for hand-off, and DR-32 to DR-35 from a clean rebuild of release
+1.0. Every fix is part of the specification.
 
 Testbench runs are named by their plusargs. They are all in
 ``tb/bohol_hbf_tb.sv`` and run with ``signoff run signoff/bohol_hbf.toml
@@ -312,6 +313,48 @@ is marked so.
        checks them in full before collecting them.
      - ``scripts/view_check.tcl`` with ``VC_LEVEL=bohol_hbf``
        (runs/handoff.rst)
+   * - DR-32
+     - Release 1.0's views do not rebuild from its commit. A clean build of
+       6a1e42d gave the partition of hs-rc1 (+10.17 ps of setup) and not the
+       released hs-rc2 (+4.46 ps), and ``rebuilt`` failed at both levels.
+       The global route stage's timing repair, on 8 threads, came out
+       differently in each of three runs from one database.
+     - serious
+     - Global route runs on one thread at both levels, which gave one
+       database in three runs. Each build stage records its host and tools,
+       and the hand-off manifest lists them.
+     - ``scripts/stage_compare.py`` on runs det-a and det-b, the global
+       route repeats, and two clean builds of the release commit
+       (runs/release-1.0.1.rst)
+   * - DR-33
+     - Several bars were met by less than two builds of one commit differ:
+       the partition's setup by 4.5 ps, the top's slew by 7.6 ps, and the
+       modulator inputs' budget by 1.1 ps (over it by 0.7 ps in the
+       rebuild).
+     - serious
+     - The flow closes setup, hold and slew with guard bands over the bars,
+       in the ECO and after the tree (Bohol-HBF specification, Guard
+       bands). No bar moves.
+     - the release builds' figures against the guard bands
+       (runs/release-1.0.1.rst)
+   * - DR-34
+     - Four partition budgets left the top under 11 ps: the modulator
+       inputs, the north outputs, the scan inputs and the lane outputs.
+       The top cannot shorten the modulator inputs' path, which is the
+       chip's 450 ps and one strip buffer.
+     - serious
+     - The budgets moved to the partition's side: 520, 620, 540 and
+       1100 ps (Bohol-HBF specification, Partition views and budgets).
+     - ``scripts/flat_correlation.py`` on the release builds
+   * - DR-35
+     - The README and release notes named a tag ``v1.0`` that the landed
+       repository does not carry, and said the five surviving mutants were
+       proved equivalent, while two of the proofs leave out part of the
+       legal inputs.
+     - minor
+     - The documents name the release commits, and the mutant row says
+       which proofs are partial (runs/mutants.rst).
+     - README, release notes
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

@@ -10,10 +10,11 @@ and its ports and registers in the Bohol-HBF interface.
 The tables in these notes are written by ``scripts/integration_tables.py``
 from a build and our checks on it, and each names the run that made it::
 
-    make integration-tables BUILD=<build> CHECKS=<checks> TOP_RUN=top-rc2 PARTITION_RUN=hs-rc2
+    make integration-tables BUILD=<build> CHECKS=<checks> TOP_RUN=top-rc3 PARTITION_RUN=hs-rc3
 
-The tables shown come from runs top-rc2 and hs-rc2, the release 1.0 build
-(runs/release-1.0.rst). The top's supply current is the current that leaves
+The tables shown come from runs top-rc3 and hs-rc3, the build of the
+release 1.0.1 candidate, whose views are committed under handoff/
+(runs/release-1.0.1.rst). That candidate is not released. The top's supply current is the current that leaves
 its bump sources, which agrees with the power figure (254.0 mA against
 254.3 mA on top-rc1). The generator stops with a message, and writes
 nothing, when a file is missing or a line is not understood
@@ -99,10 +100,12 @@ each mode.
 
 
 The partition's budgets matter to the chip only through the top, which is
-timed on the partition's views. Its north and modulator outputs leave the
-top 600 ps and keep their data 35 ps after the edge, and its modulator
-inputs may change 15 ps before it (Bohol-HBF specification, Partition views
-and budgets), in both modes. The tables below are of run hs-rc2, built with them.
+timed on the partition's views. Its north outputs leave the top 620 ps and
+its modulator outputs 600 ps, both keep their data 35 ps after the edge,
+its modulator inputs get 520 ps and may change 15 ps before it, its scan
+ports get 540 ps and its lane outputs 1100 ps (Bohol-HBF specification,
+Partition views and budgets). The tables below are of run hs-rc3, built
+with them.
 
 .. include:: integration_tables.rst
    :start-after: .. _integration-budgets-hbf_subarray-func:
@@ -280,7 +283,11 @@ its slang front end, Verilator and Icarus Verilog.
 Open items
 ----------
 
-Both levels are signed off (runs hs-rc2 and top-rc2, SIGNOFF PASS with
-``--release``) and signoff/pending has no row. These limits stay open:
+Both levels of the candidate pass sign-off (runs hs-rc4 and top-rc4,
+SIGNOFF PASS with ``--release``), and signoff/pending has two rows of our
+own checks: the top's own register skew (117.5 ps against 100) and the
+north inputs' budget in the flat run (522.1 ps of 500). Those come from
+the register bus's access clock, and the chip should not take these views
+until they close. These limits stay open as well:
 
 #. Insertion delay at TT is not measured by our checks.

@@ -1,12 +1,50 @@
 Bohol-HBF release notes
 =======================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is not cut. Its candidate is built from 59fac1f, and its
+views and figures are committed at 03915b1. Two separate clean builds of
+59fac1f (runs hs-rc3/top-rc3 and hs-rc4/top-rc4) had the same output at
+every stage of both levels and the same hand-off views byte for byte, and
+``signoff run --release`` on the second gave SIGNOFF PASS at both levels,
+with ``rebuilt`` and ``record`` against the first. Two of our own checks
+fail on that design: the top's own ``core_clk`` registers spread over
+117.5 ps against 100, and in the flat run the north inputs use 522.1 ps of
+their 500 ps budget. Both come from the register bus's gated access clock,
+about 70 ps after the register tree's mean, and both stand in
+signoff/pending (runs/release-1.0.1.rst).
+
+Changes since 1.0, in the candidate:
+
+* Global routing runs on one thread. At 8 threads its timing repair came
+  out differently from one database in each of three runs, so a build
+  gave one of several partitions.
+* The flow closes setup, hold and slew with guard bands over the bars
+  (Bohol-HBF specification, Guard bands).
+* Four partition budgets moved to the partition's side: modulator inputs
+  520 ps, north outputs 620 ps, scan ports 540 ps and lane outputs 1100 ps.
+  The partition's Liberty and SDC views change with them.
+* Each build stage records its host and tools, and the manifest lists
+  them.
+
+Release 1.0's views do not rebuild from its commit, 6a1e42d. A clean build
+of it gave the partition of the first release build hs-rc1 (setup +10.17
+ps, cell area 5,048.94 um2, 135,798.8 um of wire) and not the released
+hs-rc2 (+4.46 ps, 5,049.4 um2, 135,810 um), and the top +33.8 / +10.3 ps
+of setup and hold against top-rc2's +24.7 / +13.2 ps. ``rebuilt`` failed at
+both levels and the flat budget check failed on ``mod_re_ready`` (500.7 ps
+of 500). Release 1.0's views are those of one of the outcomes of the
+unsteady global route, so they repeat only by chance. The tag ``v1.0``
+named in release 1.0's documents did not land with it.
+
 Release 1.0
 -----------
 
 Release 1.0 is the ``bohol_hbf`` block, 542.16 x 178.20 um in ASAP7, with
 four hardened ``hbf_subarray`` partitions of 123.12 x 82.08 um, at a 1.0 GHz
-``core_clk``, tagged ``v1.0``. One ``make signoff`` and ``make handoff`` of a
+``core_clk``, at commit 6a1e42d. One ``make signoff`` and ``make handoff`` of a
 clean checkout built it (runs hs-rc2 and top-rc2, runs/release-1.0.rst),
 and ``signoff run --release`` gave SIGNOFF PASS at both levels, with every
 check of our own passing, the flat run's among them. The first release
@@ -36,8 +74,9 @@ file, per level (``LEVEL`` is            content                                
 ``skew_table.csv``,                      every clock pin with a scheduled offset,     yes
 ``skew_table_flat.csv`` (top)            against the top's registers and the
                                          hierarchy
-``manifest.csv``                         each file's size and SHA-256, the commit     yes
-                                         and the runs
+``manifest.csv``                         each file's size and SHA-256, the commit,    yes
+                                         the runs, and from 1.0.1 on the host and
+                                         tools of each build stage
 =======================================  ===========================================  =========
 
 The Bohol-HBF integration notes give the pins, the clock balancing that the
@@ -67,5 +106,8 @@ Known limits
 Open
 ~~~~
 
-signoff/pending has no row. A repeat of the clean build at the release
-commit, compared with the committed manifest, has not run.
+Release 1.0 has no open row, and its views do not rebuild (above). The
+release 1.0.1 candidate has two open rows in signoff/pending, the top's
+register skew and the north inputs' budget. Its views repeat on machines
+of the kind that the manifest's host rows name; a build on another kind
+of machine has not been compared.

@@ -525,8 +525,10 @@ clean rebuild of the same commit, and the north outputs, scan inputs and
 lane outputs kept 8.7, 6.3 and 10.4 ps. The top cannot shorten the
 modulator inputs' path, which is the chip's 450 ps outside and one strip
 buffer, so the budget moved to the partition's side. Those four groups now
-have 520, 620, 540 and 1100 ps, which leaves the top about 20 ps or more
-at each. The partition had the least to spare at the modulator inputs
+have 520, 620, 540 and 1100 ps. In the flat run of runs top-rc3 and hs-rc3
+the top used 515.1, 551.0, 496.6 and 1039.7 ps of them. The modulator
+inputs' path grew by 16 ps on the way, so their margin is 4.9 ps, not the
+20 ps that the move was for. The partition had the least to spare at the modulator inputs
 (``mod_re_ready``, about 11 ps at SS in hs-rc2), so its own repair takes
 up the other 9 ps there, above its guard band (Guard bands).
 
@@ -734,11 +736,15 @@ hold at FF, top                    0 ps            +15 ps after the tree, +10 ps
 top's paths to partition ports     the budget      setup +10 ps and hold +15 ps against the budget views
 data slew at SS, partition         320 ps          the ECO gives SLVT drivers to pins over 304 ps
 data slew at SS, top               320 ps          repair keeps 30% (224 ps); the ECO works drivers over 304 ps
-flat budget check                  the budget      the budget views' guard band; about 20 ps left at each moved budget
+flat budget check                  the budget      the top's setup guard band against the budget views
 =================================  ==============  =====================================================
 
 The lane outputs are not in the budget views, so their guard band is the
 60 ps that the move to 1100 ps left over the 1039.6 ps used in top-rc2.
+The top's flow and ECO time the partitions by their budget views and
+sign-off views, not flat, so a budget can still be overrun where the top's
+clock tree differs from the partition's mean, as the north inputs were in
+top-rc3 (runs/release-1.0.1.rst).
 Where the ECO has no faster flavour left, a figure can end inside its
 guard band and still meet the bar. The release records give each figure
 against both.

@@ -46,3 +46,14 @@ doc/integration_tables.rst was written anew from the release 1.0 build
 
 It ended with ``wrote doc/integration_tables.rst``; the top's supply
 current is now read as the current leaving its bump sources (27a0311).
+
+Release 1.0.1 candidate
+-----------------------
+
+doc/integration_tables.rst was written anew from the first build of the
+release 1.0.1 candidate (runs top-rc3 and hs-rc3), after its sign-off
+runs with ``--release``::
+
+    make integration-tables TOP_RUN=top-rc3 PARTITION_RUN=hs-rc3
+
+It ended with ``wrote doc/integration_tables.rst``.

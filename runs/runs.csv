@@ -41,3 +41,9 @@ hs-rc1,hbf_subarray,GDS and sign-off,10.2,0,10.0,0,0,5049,39067,26.9,release 1.0
 top-rc1,bohol_hbf,GDS and sign-off,41.6,0,9.1,0,0,724,5149,19.2,release 1.0 build on hs-rc1; SIGNOFF FAIL on electrical only (two nets 323.7 ps over 320 at SS); IR 1.91% fed at the bumps; hold buffers 7.09% (441); corrected top views 2972 figures a corner with no difference
 hs-rc2,hbf_subarray,GDS and sign-off,4.5,0,10.0,0,0,5049,39073,26.9,release 1.0 build from a clean checkout (27a0311) with shift-mode minimums equal to the functional ones; SIGNOFF PASS 30 with --release at 4710413; hold buffers 3.45%
 top-rc2,bohol_hbf,GDS and sign-off,24.7,0,13.2,0,0,740,5305,20.3,release 1.0 build on hs-rc2 with slew repaired after the global route's timing repair; SIGNOFF PASS 31 with --release at 4710413; worst slew 312.4 ps at SS; IR 1.91%; hold buffers 6.41% (459); flat budgets PASS
+det-a,hbf_subarray,GDS,10.2,0,10.0,0,0,5049,,,clean build of 6a1e42d at 8 threads beside det-b; every stage output equals hs-rc1's (routed netlist and GDS checksums of the first release manifest)
+det-b,hbf_subarray,GDS,4.5,0,10.0,0,0,5049,,,clean build of 6a1e42d at 8 threads beside det-a; same as det-a up to the clock tree and then hs-rc2's exactly; global route's timing repair diverged at iteration 80
+hs-rc3,hbf_subarray,GDS and sign-off,2.1,0,9.0,0,0,5052,39106,27.0,release 1.0.1 first build of 59fac1f (global route on one thread; guard bands; budgets moved); ECO from -16.2 ps to +2.1 ps; checks PASS; SIGNOFF FAIL only on rebuilt before its views were committed
+top-rc3,bohol_hbf,GDS and sign-off,21.3,0,12.4,0,0,749,5272,22.2,release 1.0.1 first build on hs-rc3; SIGNOFF FAIL only on rebuilt and levels before its views were committed; own checks FAIL: top register skew 117.5 ps (register bus access clock) and flat north inputs 522.1 of 500 ps
+hs-rc4,hbf_subarray,GDS and sign-off,2.1,0,9.0,0,0,5052,39106,27.0,release 1.0.1 second build of 59fac1f; every stage output and view equal to hs-rc3's; SIGNOFF PASS 30 with --release at 03915b1 (rebuilt 6 of 6, record 18 of 18)
+top-rc4,bohol_hbf,GDS and sign-off,21.3,0,12.4,0,0,749,5272,22.2,release 1.0.1 second build; every stage output and view equal to top-rc3's; SIGNOFF PASS 31 with --release at 03915b1

@@ -13,72 +13,105 @@ hardened partition `hbf_subarray`, each with two delay-line register files.
 
 ![bohol_hbf routed: four partitions in a row along the south edge, the six weight SRAMs at the north edge](runs/bohol_hbf_routed.png)
 
-*The routed top (run top-rc2): the four `hbf_subarray` partitions in a row
+*The routed top (run top-rc3): the four `hbf_subarray` partitions in a row
 along the south edge, the six weight SRAMs at the north edge, the top's
 logic between them, coloured by unit. runs/hbf_subarray_routed.png shows a
-partition (run hs-rc2), runs/bohol_hbf_clock_tree.png the top's clock tree
+partition (run hs-rc3), runs/bohol_hbf_clock_tree.png the top's clock tree
 and runs/bohol_hbf_density.png its cell density.*
 
 Status
 ------
 
-Release 1.0 is out, tagged `v1.0`. One `make signoff` of a clean checkout
-of 27a0311 (runs/release-1.0.rst) built both levels in 2 h 19 min, and
-`signoff run --release` at 4710413, with that build's views and figures
-committed, gave SIGNOFF PASS at both levels: the partition `hbf_subarray`
-(run hs-rc2, 30 checks) and the top `bohol_hbf` (run top-rc2, 31 checks,
-the partition's verdict read). Every check of our own passes, the flat
-run's among them, and signoff/pending has no row. `make handoff` collected
-24 files, and the small views and the manifest are committed under
-handoff/ (1670471). Every figure below comes from this build unless a row
-names another run.
+Release 1.0.1 is not cut. Two separate clean builds of commit 59fac1f,
+side by side on one machine, came out the same at every stage of both
+levels, and the second passed `signoff run --release` at both levels
+against the first one's views and figures (committed at 03915b1): SIGNOFF
+PASS `hbf_subarray` (run hs-rc4, 30 checks) and `bohol_hbf` (run top-rc4,
+31 checks), and the first build gave the same verdicts. Two of our own
+checks fail on that design, so it is not released
+(runs/release-1.0.1.rst):
 
-What changed since the first release build (runs hs-rc1 and top-rc1,
-which failed on two slew pins and one shift-mode budget): the partition's
-shift-mode minimums equal the functional ones (35 ps output hold, 15 ps
-early modulator inputs), and the top's global route keeps the design
-repair's buffers and repairs slew again after the timing repair
-(specification, Partition views and budgets; flow/bohol_hbf/config.mk).
+* the top's own `core_clk` registers spread over 117.5 ps at SS, against
+  100 ps. The latest are the register bus's write-data and address flops
+  behind its access clock gate, about 70 ps after the mean.
+* those flops launch `cfg_wdata` to the partitions, and the flat run finds
+  the north inputs using 522.1 ps of their 500 ps budget
+  (`cfg_wdata[14]`, `u_subarray0`).
+
+Both stand in signoff/pending. The figures below are those of the first
+build (runs hs-rc3 and top-rc3) unless a row names another run.
+
+Release 1.0 is commit 6a1e42d. The tag `v1.0` that its documents name
+did not land with it. Its views do not rebuild from that commit: a clean
+build gave the partition of the first release build hs-rc1 (+10.17 ps of
+setup, 5,048.94 um2, 135,798.8 um of wire) and not the released hs-rc2
+(+4.46 ps, 5,049.4 um2, 135,810 um), the top came out at +33.8 / +10.3 ps
+of setup and hold against top-rc2's +24.7 / +13.2 ps, `rebuilt` failed at
+both levels and the flat budget check failed on `mod_re_ready` (500.7 ps of
+500). The cause was the global route stage: at 8 threads its timing repair
+on incremental routes came out differently from one database in each of
+three runs, and hs-rc1 and hs-rc2 are two of those outcomes. What changed
+since 1.0:
+
+* global routing runs on one thread, and three runs of it from one
+  database gave one result,
+* the flow closes setup, hold and slew with guard bands over the bars
+  (specification, Guard bands),
+* four partition budgets moved to the partition's side (modulator inputs
+  520 ps, north outputs 620, scan ports 540, lane outputs 1100), and
+* each build stage records its host and tools for the hand-off manifest.
+
 The RTL is frozen at be59723 with both outlines (doc/specification.rst,
 RTL freeze). Figures name the run that made them; runs/ holds each run's
 record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | sign-off bench, hs-rc2 and top-rc2 |
+| RE pair interval at the fronthaul port | at most 2.0 cycles | 2.0 | sign-off bench, hs-rc4 and top-rc4 |
 | lowest lane rate | at least 491.5 MS/s | 491.52 | same |
 | RE pair to modulator port | at most 10 cycles | exactly 8 on every pair | bench `+test=workload` |
-| bench runs | 12 runs under 40 s | 12 pass on the RTL, and on both netlists of each level from all ones and three random starts | sign-off bench and gatesim, hs-rc2 and top-rc2 |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95%; the five survivors proved equivalent (`make proofs`) | sign-off mutants, hs-rc2 and top-rc2; runs/mutants.rst |
-| coverage | 90% of lines and branches | partition 98.4% and 96.5%; top 98.6% and 97.3% | sign-off coverage, hs-rc2 and top-rc2 |
-| flat against hierarchical | agree; partition budgets hold | 20 worst endpoints per level within 6.1 ps in func; in shift one difference of 40.2 ps, the reset bound at a partition's `core_rst_n` (647.3 ps of slack left); every budget within in both modes (north outputs 591.3 of 600 ps, modulator inputs' earliest -1.5 against -15 ps) | checks-flat, top-rc2 and hs-rc2 |
-| timing views against layout | within 2% or 2 ps | partition 1,206 and top 2,972 figures a corner, none outside, SS, TT and FF | view_check.tcl, hs-rc2 and top-rc2 |
-| known-risk paths | met | every group met in each level and flat, least setup 21.4 ps (`fh_ready`, flat), least hold 10.0 ps (the partition's delay accumulator) | risk_paths.tcl, hs-rc2 and top-rc2 |
-| setup WNS / TNS, func, SS | met | partition +4.5 ps / 0, top +24.7 ps / 0, flat +6.6 ps / 0 | sign-off slack, hs-rc2 and top-rc2; checks-flat |
-| hold WNS, FF | met | partition +10.0 ps, top +13.2 ps, flat +10.0 ps | same |
-| `core_clk` insertion | at most 600 ps | 494.7 ps through the hierarchy at SS; partition 303.6 ps alone, the top's registers 494.7 ps | checks-flat, checks-LEVEL |
-| `dfe_clk` insertion | at most 350 ps | 101.8 ps through the hierarchy; partition 76.6 ps | same |
-| skew in a partition / across the hierarchy | 80 / 100 ps | 56.7 ps / 88.7 ps; the top's own registers 71.3 ps | checks-flat and checks-bohol_hbf |
-| scheduled offsets | within 120 ps, measured within 15 ps of plan | six weight SRAM clocks, -64.4 to -59.5 ps against -60 from the top's registers; one row per pin in runs/skew_table.csv | checks-bohol_hbf |
-| port registers against the mean arrival | 5% of the period (50 ps), sign-off's clocks check | partition 24.2 ps, top 40.2 ps | sign-off clocks |
-| clock-pin slew at TT | 60 ps | partition 31.6 ps, top 36.9 ps | sign-off clocks |
-| data slew at SS | 320 ps | partition 287 ps, top 312.4 ps | sign-off electrical |
-| hold buffers | under 8% of cell area per level | partition 3.45%; top 6.41%, 459 buffers | checks-LEVEL |
-| SLVT share of cells | at most 28% | partition 26.9%, top 20.3% | checks-LEVEL |
-| utilization of the level's own area | | partition 58.0%, top 47.7% (partitions counted as macros) | checks-LEVEL |
+| bench runs | 12 runs under 40 s | 12 pass on the RTL, and on both netlists of each level from all ones and three random starts | sign-off bench and gatesim, hs-rc4 and top-rc4 |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%, top 96.7% and 95%; of the five survivors three are proved equivalent under every legal input, and the proofs of top 13 and top 113 leave out shift mode and core resets after start-up (`make proofs`) | sign-off mutants, hs-rc4 and top-rc4; runs/mutants.rst |
+| coverage | 90% of lines and branches | partition 98.4% and 96.5%; top 98.6% and 97.3% | sign-off coverage, hs-rc4 and top-rc4 |
+| repeat of a clean build | the same views (`rebuilt`), figures within 2% (`record`) | every stage output of both levels the same in two clean builds; `rebuilt` 6 of 6 and `record` 18 of 18 at each level | stage_compare.py, sign-off with `--release`, hs-rc4 and top-rc4 against hs-rc3 and top-rc3 |
+| flat against hierarchical | agree; partition budgets hold | **fails**: north inputs use 522.1 ps of 500 (`cfg_wdata[14]`); modulator inputs 515.1 of 520, north outputs 551.0 of 620, lane outputs 1039.7 of 1100, scan inputs 496.6 of 540; worst endpoints agree but for one hold path 51.5 ps better flat | checks-flat, top-rc3 and hs-rc3 |
+| timing views against layout | within 2% or 2 ps | partition 1,206 and top 2,972 figures a corner, none outside, SS, TT and FF | view_check.tcl, hs-rc3 and top-rc3 |
+| known-risk paths | met | every group met in each level and flat, least setup 36.6 ps (`fh_ready`, flat), least hold 10.9 ps (the partition's delay accumulator) | risk_paths.tcl, hs-rc3 and top-rc3 |
+| setup WNS / TNS, func, SS | met | partition +2.1 ps / 0, top +21.3 ps / 0, flat +2.1 ps / 0 | sign-off slack, hs-rc4 and top-rc4; checks-flat |
+| hold WNS, FF | met | partition +9.0 ps, top +12.4 ps, flat +9.0 ps | same |
+| guard bands | setup and hold 10 ps, slew 304 ps (specification, Guard bands) | partition setup +2.1 and hold +9.0 ps, short of them where the ECO had no faster or slower flavour left; top setup +21.3, hold +12.4 ps; top slew 312.1 ps | sign-off, hs-rc4 and top-rc4 |
+| `core_clk` insertion | at most 600 ps | 508.8 ps at SS; partition 305.5 ps alone | checks-flat, checks-LEVEL |
+| `dfe_clk` insertion | at most 350 ps | 102.0 ps through the hierarchy; partition 76.8 ps | same |
+| skew in a partition / across the hierarchy | 80 / 100 ps | 59.1 ps / **117.5 ps, fails**; the top's own registers 117.5 ps, the register bus's gated access clock about 70 ps after their mean | checks-flat and checks-bohol_hbf |
+| scheduled offsets | within 120 ps, measured within 15 ps of plan | six weight SRAM clocks, -61.4 to -57.3 ps against -60 from the top's registers | checks-bohol_hbf |
+| port registers against the mean arrival | 5% of the period (50 ps), sign-off's clocks check | partition 26.3 ps, top 20.7 ps | sign-off clocks |
+| clock-pin slew at TT | 60 ps | partition 30.1 ps, top 39.7 ps | sign-off clocks |
+| data slew at SS | 320 ps | partition 289.6 ps, top 312.1 ps | sign-off electrical |
+| hold buffers | under 8% of cell area per level | partition 3.48%; top 7.70%, 519 buffers | checks-LEVEL |
+| SLVT share of cells | at most 28% | partition 27.0%, top 22.2% | checks-LEVEL |
+| utilization of the level's own area | | partition 58.1%, top 47.7% (partitions counted as macros) | checks-LEVEL |
 | static IR drop per rail | 1% partition, 2% top | partition 0.42%; top 1.91% VDD and 1.79% VSS, fed at the bumps | sign-off ir (estimates, typical-only SRAM power) |
 | router DRC, deck DRC, LVS | none | 0 at both levels | sign-off routing, drc, lvs |
 | scan shift | every chain | 23 of 23 chains through the final netlists at 200 MHz | checks-bohol_hbf |
 | four-state reset | no unknown control output | 19 outputs known after reset, RTL and netlists | checks-bohol_hbf |
-| cells | plan corrected from synthesis: 34,562 a partition, 3,020 at the top, 141,268 in all (the plan said 24,000, 10,000, about 106,000) | 161,597 routed cells (4 x 39,073 and 5,305 of the top's own) | unit_size.py on the clean build of 43209e2, cell_mix; specification, Size |
-| power on the workload | | partition 35.2 mW, whole block 177.9 mW | sign-off power (estimates) |
+| cells | plan corrected from synthesis: 34,562 a partition, 3,020 at the top, 141,268 in all (the plan said 24,000, 10,000, about 106,000) | 161,696 routed cells (4 x 39,106 and 5,272 of the top's own) | unit_size.py on the clean build of 43209e2, cell_mix; specification, Size |
+| power on the workload | | partition 35.2 mW, whole block 177.7 mW | sign-off power (estimates) |
 
-What is open: nothing in signoff/pending. Power and IR drop rest on the
-SRAMs' typical-only view and are estimates. The proof of top mutant 113
-leaves out core resets after start-up, and that of top 13 shift mode
-(runs/mutants.rst). Insertion delay at TT is not measured by our checks.
-A repeat of the clean build at the release commit, compared with the
-committed manifest, has not run.
+What is open, each in signoff/pending: the top's own register skew (117.5
+ps against 100) and the north inputs' budget in the flat run (522.1 ps of
+500), both from the register bus's gated access clock; the partition's
+setup and hold sit under their 10 ps guard bands (+2.1 and +9.0 ps) though
+over the bars. The next step is to bring that clock branch to the mean
+arrival in the top's tree repair, then two clean builds again. Power and
+IR drop rest on the SRAMs' typical-only view and are estimates. The proof
+of top mutant 113 leaves out core resets after start-up, and that of top
+13 shift mode (runs/mutants.rst). Insertion delay at TT is not measured by
+our checks. The views repeat on machines of the kind that the manifest's
+host rows name; a build on another kind of machine has not been compared.
+`make handoff` of both builds gave 24 files each, and the second build's
+hand-off against the committed manifest of the first: 16 identical, the
+GDS and SPEF files different in their time stamps only, PASS. The
+committed views and manifest are those of the candidate, not a release.
 
 Layout of the repository
 ------------------------
@@ -124,6 +157,7 @@ of their inputs changes.
 | `make integration-tables` | the tables of doc/integration.rst from a build and its checks, with BUILD, CHECKS, TOP_RUN and PARTITION_RUN |
 | `make proofs` | equivalence proofs of the mutants that the testbench cannot catch (formal/) |
 | `make ci` | the test command below |
+| `python3 scripts/stage_compare.py A B` | two build folders compared stage by stage by content, up to the first stage that differs |
 
 Test command
 ------------
