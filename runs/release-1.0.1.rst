@@ -212,7 +212,18 @@ and the flat run's budget check with them:
   on ``clkbuf_2_2_0_u_register_bus/access_clk`` behind the bus's access
   clock gate. The tree repair balances the register tree's mean to the
   partitions' mean (6.7 ps off, 0.3 ps after the ECO's delay buffer
-  steps), but not a gated branch within it. Top-rc2 had 71.3 ps in all.
+  steps), but not a gated branch within it. Top-rc2 had 71.3 ps in all. The clock path
+  of ``cfg_wdata[14]`` at SS shows where the branch loses its time::
+
+      319.1 ^ clkbuf_1_1_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
+      412.0 ^ u_register_bus/u_access_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)   92.9 ps, 91.5 ps slew
+      462.5 ^ clkbuf_0_u_register_bus/access_clk/Y (BUFx8_ASAP7_75t_L)
+      496.9 ^ clkbuf_2_0_0_u_register_bus/access_clk/Y (BUFx12f_ASAP7_75t_L)
+      499.8 ^ u_register_bus/cfg_wdata[14]$_DFF_P_/CLK
+
+  The gate is the smallest RVT one, and its slow edge costs the branch
+  about 60 ps over a buffer. A larger or SLVT gate, placed where the
+  tree repair or the ECO can size it, is the fix to try first.
 * Those flops launch ``cfg_wdata`` to the partitions, so the north inputs
   use 522.1 ps of their 500 ps budget in the flat run (``cfg_wdata[14]``
   in ``u_subarray0``, then ``cfg_wdata[11]`` by 10.6 and ``cfg_wdata[13]``
