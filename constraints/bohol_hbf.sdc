@@ -158,9 +158,11 @@ set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[22]}]
 # In the flow's own mode scan_en is free, and its paths are repaired like the
 # others. The enable must reach the partitions' pins, which the spine clocks
 # about 250 ps ahead of the top's registers that its budget counts from, so
-# it keeps no budget outside and has the whole core cycle on chip: stricter
-# than shift mode's 5 ns, which sign-off times, with no exception. (Half the
-# cycle outside stalled repair at global route in run top-c1.)
+# it keeps no budget outside and has the whole core cycle on chip. (Half the
+# cycle outside stalled repair at global route in run top-c1.) This is the
+# only timing that scan_en gets. Both sign-off modes hold it by case
+# analysis, so sign-off times no path from it, and the integration notes
+# give the tester's rule instead.
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

@@ -474,7 +474,8 @@ class SamplePathModel:
     produces each output as soon as the samples it needs are stored, so a
     release is held only while the current symbol waits for samples. Each
     started symbol is kept in symbols, with outputs (lane words) and known
-    (False where the window reaches before the first stored sample).
+    (False where the window reaches before the first stored sample, whose
+    taps read as zero).
     """
 
     def __init__(self, taps, registers=None, partition=0):

@@ -78,4 +78,17 @@ module hbf_csr_port (
 
   assign csr_ack = ack_held & ~rst;
 
+  // Read data stability
+  // The core must hold its read data from before the edge on which the
+  // acknowledge's synchronizer caught it until the port takes them, since
+  // the crossing is timed without hold.
+  logic [31:0] rdata_at_last_edge;
+
+  always @(posedge clk) begin
+    if (!rst && response) begin
+      a_rdata_stable: assert (core_rdata == rdata_at_last_edge);
+    end
+    rdata_at_last_edge <= core_rdata;
+  end
+
 endmodule

@@ -1,8 +1,10 @@
 // Asynchronous FIFO of 16 lane samples from core_clk to dfe_clk, with the
 // lane output. Pointers cross as Gray code through two-flop synchronizers.
 // While either side is in reset both pointers are held at zero, and the core
-// side takes and discards every sample. It stores again from the first
-// sample of a symbol, and the lane side starts once 12 samples are stored.
+// side takes and discards every sample. It stores again from the next sample
+// with the first flag, which the read side sets only on a symbol begun at a
+// release while the FIFO discards, and the lane side starts once 12 samples
+// are stored.
 module hbf_lane_fifo (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -12,6 +14,7 @@ module hbf_lane_fifo (
   input  logic        in_first,
   input  logic [33:0] in_data,
   output logic [4:0]  space,
+  output logic        discarding,
   input  logic        dfe_clk,
   input  logic        dfe_rst,
   input  logic        core_rst_at_dfe,
@@ -75,6 +78,7 @@ module hbf_lane_fifo (
   );
 
   assign flush = core_rst | dfe_rst_at_core;
+  assign discarding = ~storing;
   assign read_pointer_at_core = from_gray(read_gray_at_core);
   assign read_side_clear = read_gray_at_core == 5'd0;
   assign store_start = ~storing & in_valid & in_first & read_side_clear;

@@ -4,7 +4,8 @@
 // address, write flag and write data held by the register port. The top
 // registers answer in one cycle, and a partition answers its one-cycle
 // cfg_valid with cfg_rvalid two cycles later. The read data is then held
-// and the acknowledge stays high until the request falls.
+// and the acknowledge stays high until the request falls. A request that a
+// core reset interrupts is served again, unless it was already acknowledged.
 module hbf_register_bus (
   input  logic         clk,
   input  logic         rst,
@@ -57,7 +58,18 @@ module hbf_register_bus (
   logic [15:0] access_address;
   logic [31:0] access_wdata;
 
-  assign start = (state == IDLE) & request_sync;
+  // Acknowledged request
+  // It has no reset, so that it outlives a core reset. The register port may
+  // have caught the acknowledge before the reset cleared it, and take the
+  // read data on any edge until the request falls. The core then raises the
+  // acknowledge again for the same data instead of reloading them.
+  logic acknowledged;
+
+  always_ff @(posedge clk) begin
+    acknowledged <= request_sync & (acknowledged | ack);
+  end
+
+  assign start = (state == IDLE) & request_sync & ~acknowledged;
 
   clock_gate u_access_gate (
     .clk        (clk),
@@ -108,7 +120,10 @@ module hbf_register_bus (
       cfg_valid <= (state == DECODE) ? partition : 4'd0;
       case (state)
         IDLE: begin
-          if (request_sync) begin
+          if (request_sync && acknowledged) begin
+            state <= DONE;
+            ack <= 1'b1;
+          end else if (request_sync) begin
             state <= DECODE;
           end
         end

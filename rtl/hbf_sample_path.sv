@@ -21,6 +21,7 @@ module hbf_sample_path #(
   output logic        out_first,
   output logic [33:0] out_data,
   input  logic [4:0]  out_space,
+  input  logic        lane_discarding,
   output logic        dly_sat_event,
   output logic        no_start_event
 );
@@ -35,6 +36,7 @@ module hbf_sample_path #(
   logic [63:0] wdata;
   logic [8:0]  accepted;
   logic [8:0]  stored;
+  logic        wrapped;
   logic        mark_valid;
   logic [8:0]  mark_index;
   logic        mark_take;
@@ -55,6 +57,7 @@ module hbf_sample_path #(
     .wdata     (wdata),
     .accepted  (accepted),
     .stored    (stored),
+    .wrapped   (wrapped),
     .mark_valid(mark_valid),
     .mark_index(mark_index)
   );
@@ -98,6 +101,7 @@ module hbf_sample_path #(
   logic        sample_same_word;
   logic        sample_reload;
   logic        sample_first;
+  logic signed [10:0] sample_base;
   logic [11:0] sample_mu;
   logic [9:0]  sample_angle;
 
@@ -114,12 +118,15 @@ module hbf_sample_path #(
     .phase_step      (phase_step),
     .accepted        (accepted),
     .stored          (stored),
+    .wrapped         (wrapped),
     .mark_valid      (mark_valid),
     .mark_index      (mark_index),
     .mark_take       (mark_take),
     .read_index      (read_index),
     .out_space       (out_space),
     .retire          (retire),
+    .discarding      (lane_discarding),
+    .restart_arrived (out_valid & out_first),
     .ren             (ren),
     .raddr0          (raddr0),
     .raddr1          (raddr1),
@@ -131,6 +138,7 @@ module hbf_sample_path #(
     .sample_same_word(sample_same_word),
     .sample_reload   (sample_reload),
     .sample_first    (sample_first),
+    .sample_base     (sample_base),
     .sample_mu       (sample_mu),
     .sample_angle    (sample_angle),
     .dly_sat_event   (dly_sat_event),
@@ -158,6 +166,7 @@ module hbf_sample_path #(
     .sample_same_word(sample_same_word),
     .sample_reload   (sample_reload),
     .sample_first    (sample_first),
+    .sample_base     (sample_base),
     .sample_mu       (sample_mu),
     .sample_angle    (sample_angle),
     .window_valid    (window_valid),

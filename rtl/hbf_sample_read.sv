@@ -3,6 +3,8 @@
 // sample takes one issue cycle, which derives both bank addresses from the delay,
 // and a second read cycle for the next word pair (a third for the first window of
 // a symbol at eight taps). The symbol ends when the read index reaches the next mark.
+// While the lane FIFO discards, a release begins the next symbol at once, so that a
+// lane restarts at the same distance from the release as at power-up.
 module hbf_sample_read #(
   parameter int TAPS = 6,
   parameter int QUEUE_DEPTH = 8
@@ -16,12 +18,15 @@ module hbf_sample_read #(
   input  logic [23:0] phase_step,
   input  logic [8:0]  accepted,
   input  logic [8:0]  stored,
+  input  logic        wrapped,
   input  logic        mark_valid,
   input  logic [8:0]  mark_index,
   output logic        mark_take,
   output logic [8:0]  read_index,
   input  logic [4:0]  out_space,
   input  logic        retire,
+  input  logic        discarding,
+  input  logic        restart_arrived,
   output logic        ren,
   output logic [6:0]  raddr0,
   output logic [6:0]  raddr1,
@@ -33,6 +38,7 @@ module hbf_sample_read #(
   output logic        sample_same_word,
   output logic        sample_reload,
   output logic        sample_first,
+  output logic signed [10:0] sample_base,
   output logic [11:0] sample_mu,
   output logic [9:0]  sample_angle,
   output logic        dly_sat_event,
@@ -51,6 +57,7 @@ module hbf_sample_read #(
   logic        held;
   logic        reload_pending;
   logic        first_pending;
+  logic        restart_pending;
   logic        saturation_pending;
   logic [8:0]  bank1_base;
   logic [8:0]  bank0_base;
@@ -66,9 +73,17 @@ module hbf_sample_read #(
   logic        after_extra;
 
   // Symbol start
+  // A symbol that begins at a release while the lane FIFO discards carries
+  // the first flag on its first sample, and only there does the FIFO store
+  // again. A symbol begun late, after a held release, is left to the FIFO's
+  // discard, so a lane reset can never restart a lane behind the others.
+  logic release_begin;
+  logic restart_begin;
   logic begin_symbol;
 
-  assign begin_symbol = ~busy & (start | held) & mark_valid;
+  assign release_begin = start & mark_valid & (~busy | (discarding & ~restart_pending));
+  assign restart_begin = release_begin & discarding;
+  assign begin_symbol = release_begin | (~busy & held & mark_valid);
   assign mark_take = begin_symbol;
 
   // Issue conditions, one cycle ahead
@@ -107,6 +122,14 @@ module hbf_sample_read #(
 
   assign reload_over = delay > DELAY_MAX;
 
+  // Oldest tap of the window in arrival order since the reset. Taps below
+  // sample 0 read as zero, which holds only until the line has wrapped.
+  logic signed [10:0] window_base;
+
+  assign window_base = wrapped ? 11'sd0 :
+    $signed({2'b00, read_index}) + 11'(OFFSET_FIRST) - $signed({2'b00, delay_integer})
+      - $signed({10'd0, delay_has_fraction});
+
   // Bank addresses of the first word pair
   logic [8:0]  bank1_sum;
   logic [8:0]  bank0_sum;
@@ -123,6 +146,7 @@ module hbf_sample_read #(
       held <= 1'b0;
       reload_pending <= 1'b0;
       first_pending <= 1'b0;
+      restart_pending <= 1'b0;
       saturation_pending <= 1'b0;
       read_index <= '0;
       bank1_base <= '0;
@@ -147,10 +171,16 @@ module hbf_sample_read #(
         held <= 1'b0;
       end
 
+      if (restart_begin) begin
+        restart_pending <= 1'b1;
+      end else if (restart_arrived) begin
+        restart_pending <= 1'b0;
+      end
+
       if (begin_symbol) begin
         busy <= 1'b1;
         reload_pending <= 1'b1;
-        first_pending <= 1'b1;
+        first_pending <= restart_begin;
         saturation_pending <= reload_over;
         read_index <= mark_index;
         bank1_base <= mark_index + BANK1_BIAS;
@@ -217,6 +247,7 @@ module hbf_sample_read #(
     if (issue) begin
       sample_odd <= bank1_sum[0] ^ EXTRA;
       sample_first <= first_pending;
+      sample_base <= window_base;
       sample_mu <= fraction_negated[15:4];
       sample_angle <= phase_accumulator[23:14];
     end

@@ -14,6 +14,7 @@ module hbf_sample_write (
   output logic [63:0] wdata,
   output logic [8:0]  accepted,
   output logic [8:0]  stored,
+  output logic        wrapped,
   output logic        mark_valid,
   output logic [8:0]  mark_index
 );
@@ -46,7 +47,9 @@ module hbf_sample_write (
       write_index <= '0;
       in_take <= 1'b0;
       in_first <= 1'b0;
+      wrapped <= 1'b0;
     end else begin
+      wrapped <= wrapped | (take & (write_index == 9'd511));
       smp_ready <= take ? room_after : room_now;
       storing <= storing | take;
       write_index <= write_index + {8'd0, take};

@@ -143,6 +143,7 @@ module hbf_subarray #(
   logic        out_first;
   logic [33:0] out_data;
   logic [4:0]  out_space;
+  logic        lane_discarding;
 
   hbf_sample_path #(
     .TAPS(TAPS)
@@ -162,6 +163,7 @@ module hbf_subarray #(
     .out_first     (out_first),
     .out_data      (out_data),
     .out_space     (out_space),
+    .lane_discarding(lane_discarding),
     .dly_sat_event (dly_sat_event),
     .no_start_event(no_start_event)
   );
@@ -178,6 +180,7 @@ module hbf_subarray #(
     .in_first       (out_first),
     .in_data        (out_data),
     .space          (out_space),
+    .discarding     (lane_discarding),
     .dfe_clk        (dfe_clk),
     .dfe_rst        (dfe_rst),
     .core_rst_at_dfe(core_rst_at_dfe),

@@ -2,7 +2,8 @@
 // sorted into lower and upper word by bank. The first pair is held until the
 // second arrives, and the samples are shifted so that tap 0 is the first sample
 // of the window. At eight taps a window at an odd position also needs the sample
-// below its first pair.
+// below its first pair. Taps that fall before the first sample stored since the
+// reset are sent as zero.
 module hbf_tap_window #(
   parameter int TAPS = 6
 ) (
@@ -18,6 +19,7 @@ module hbf_tap_window #(
   input  logic                 sample_same_word,
   input  logic                 sample_reload,
   input  logic                 sample_first,
+  input  logic signed [10:0]   sample_base,
   input  logic [11:0]          sample_mu,
   input  logic [9:0]           sample_angle,
   output logic                 window_valid,
@@ -36,6 +38,7 @@ module hbf_tap_window #(
   logic        data_swap;
   logic        data_odd;
   logic        data_first;
+  logic [TAPS-1:0] data_zero;
   logic [11:0] data_mu;
   logic [9:0]  data_angle;
 
@@ -54,6 +57,9 @@ module hbf_tap_window #(
     if (read_last_pair) begin
       data_odd <= sample_odd;
       data_first <= sample_first;
+      for (int k = 0; k < TAPS; k++) begin
+        data_zero[k] <= $signed(sample_base + 11'(k)) < 11'sd0;
+      end
       data_mu <= sample_mu;
       data_angle <= sample_angle;
     end
@@ -144,7 +150,11 @@ module hbf_tap_window #(
   always_ff @(posedge clk) begin
     if (data_last_pair) begin
       for (int k = 0; k < TAPS; k++) begin
-        window_taps[32*k +: 32] <= data_odd ? line[k + 1] : line[k + BASE];
+        if (data_zero[k]) begin
+          window_taps[32*k +: 32] <= '0;
+        end else begin
+          window_taps[32*k +: 32] <= data_odd ? line[k + 1] : line[k + BASE];
+        end
       end
       window_mu <= data_mu;
       window_angle <= data_angle;

@@ -95,7 +95,9 @@ reason = "asynchronous reset ports into the top's own synchronizers"
 
 [[crossing]]
 scheme = "static"
-from = ["u_subarray*.cfg_rdata"]
+from = ["u_subarray*.cfg_rdata[25]", "u_subarray*.cfg_rdata[26]", "u_subarray*.cfg_rdata[27]",
+  "u_subarray*.cfg_rdata[28]", "u_subarray*.cfg_rdata[29]", "u_subarray*.cfg_rdata[30]",
+  "u_subarray*.cfg_rdata[31]"]
 to = ["u_register_bus.read_data"]
 reason = "bits 31 to 25 of a partition's read data are tied low inside it, so its timing view gives them no clock"
 

@@ -69,6 +69,8 @@ set start_wns [vt_wns]
 utl::info FLW 940 [format "vt_recover: %d SLVT of %d cells (%.1f%%), %d allowed, WNS %.1f ps" \
   [llength $slvt] $cells [expr { 100.0 * [llength $slvt] / $cells }] $allowed $start_wns]
 
+set ::vt_lowered {}
+
 # Rounds from the most slack down. Each round swaps the cells above its
 # threshold, then takes back every swapped cell whose slack fell below
 # VT_RECOVER_SLACK, until no more fall.
@@ -121,9 +123,57 @@ foreach threshold {300 200 150 100 70} {
     }
   }
   set slvt $remaining
+  foreach inst $swapped {
+    lappend ::vt_lowered $inst
+  }
   utl::info FLW 941 [format "vt_recover: above %d ps, %d to LVT, %d of them back; SLVT %.1f%%, WNS %.1f ps" \
     $threshold [expr { [llength $swapped] + $restored }] $restored \
     [expr { 100.0 * [llength $slvt] / $cells }] [vt_wns]]
+}
+
+# Loads of the worst path
+# A swapped cell that loads a net of the worst path slows that net's driver
+# through its pin capacitance, however much slack it has itself. The scan
+# enable's tree lost 1.9 ps that way (run hs-rc5). Such cells go back, until
+# the worst path is no worse than at the start or none is left.
+for { set round 0 } { $round < 10 } { incr round } {
+  set worst [vt_wns]
+  if { $worst >= $start_wns - 1.0 } {
+    break
+  }
+  set path_nets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    if { [get_property $path slack] > $worst + 0.01 } {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if { $iterm == "NULL" || $iterm == "" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net != "NULL" } {
+        dict set path_nets [$net getName] $net
+      }
+    }
+  }
+  set back 0
+  dict for {name net} $path_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [lsearch -exact $::vt_lowered $inst] >= 0 } {
+        vt_swap $inst SL
+        set index [lsearch -exact $::vt_lowered $inst]
+        set ::vt_lowered [lreplace $::vt_lowered $index $index]
+        incr back
+      }
+    }
+  }
+  utl::info FLW 968 [format "vt_recover: %d cells on the worst path's nets back to SLVT, WNS %.1f ps" \
+    $back [vt_wns]]
+  if { $back == 0 } {
+    break
+  }
 }
 
 # A swap that costs the worst path anything is a fault of this script
