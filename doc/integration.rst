@@ -148,15 +148,20 @@ set that is not complete at that point leaves the old weights in use and sets
 set takes 396 cycles at the full rate.
 
 ``RELEASE_LATENCY`` (64 after reset) is the number of core cycles from
-``sym_strobe`` to the end of the count, and the release reaches the
-partitions 4 cycles later. The release must find the symbol's first sample
-stored, or it is ignored and sets ``NO_START``, and the first window needs
+``sym_strobe`` to the end of the count. With S the edge that samples
+``sym_strobe`` high, the partitions sample the release at edge S +
+``RELEASE_LATENCY`` + 5. The release must find the symbol's first sample
+taken, or it is ignored and sets ``NO_START``, and the first window needs
 about six samples (at 8 taps and zero delay). On the other hand the write side
 stores fewer than 24 samples ahead of the read side and then holds the
-modulator off with ``modN_smp_ready``. The release should therefore reach the
-partitions about 6 to 23 samples (12 to 45 ns) after the modulator returns the
+modulator off with ``modN_smp_ready``. The release must therefore reach the
+partitions 6 to 23 samples (12 to 45 ns) after the modulator returns the
 symbol's first sample. Measure the modulator's delay from the strobe to that
-sample and set ``RELEASE_LATENCY`` to it plus about 25 cycles.
+sample and set ``RELEASE_LATENCY`` to it plus about 25 cycles. A release
+later than that is held, and the read side stays as late, because every
+later release is then held and the symbols follow each other. With one
+release 85 samples late, for example, the modulator is held off by about 76
+samples in every later symbol, and no sample is lost.
 
 Scan
 ----
@@ -168,6 +173,12 @@ every clock runs at 200 MHz. ``scan_en`` is also the clock gates' test
 enable, so every gated register shifts. Each stage is an ``SDFHx*`` flop,
 which has only an inverting output, so a chain inverts the data once per
 stage.
+
+Sign-off does not time ``scan_en``. Both of its modes hold the pin at a
+constant, so no path from it is checked there. Only the flow bounds it, to
+one core cycle from the pin to every scan flop and clock gate at the slow
+corner. The tester must therefore hold ``scan_en`` steady for at least two
+shift cycles (10 ns) before the first capture edge and after the last one.
 
 .. include:: integration_tables.rst
    :start-after: .. _integration-scan:

@@ -202,40 +202,49 @@ A core reset alone also has these effects, which last beyond the reset:
   until a sample with ``modN_smp_first``. The delay line then stores from
   word 0 of bank 0.
 * Every register is at its reset value and must be written again.
-* Every lane stops (``laneN_valid`` low) and starts again as after its own
-  reset.
+* Every lane stops, with ``laneN_valid`` low from the second ``dfe_clkN``
+  edge after ``core_rst_n`` falls, and starts again as after its own reset.
+* A register access that the reset interrupts is served again once the core
+  leaves reset. If the core had already raised its acknowledge, it raises it
+  again for the read data that it held, which the reset leaves unchanged.
 
 A lane reset alone flushes that lane's FIFO on both sides. The core side of
 the FIFO keeps taking samples at its normal pace and discards them, so the
-delay line, the modulators and the other lanes never stall on it. It stores
-again from the first sample of the next symbol that the read side starts.
-The lane then starts as described under `DFE lanes`_.
+delay line, the modulators and the other lanes never stall on it. While it
+discards, the next release starts the next symbol at once, even if the read
+side is still producing the previous one, whose remaining samples are
+dropped. The FIFO stores again from the first sample of that symbol, and the
+lane then starts as described under `DFE lanes`_, at the same delay from the
+release as after power-up.
 
 A register port reset alone discards a request in progress. The core side
 still completes an access that it has started, which includes a request
-captured in the two cycles before the port's logic enters reset. A request
-raised after the reset ends is served normally.
+that the port captured at any edge before the one at which its logic enters
+reset. A request captured at that edge is discarded. A request raised after
+the reset ends is served normally.
 
 Fronthaul RE stream
 -------------------
 
 ``fh_ready`` comes from a flop. It is low in the cycle after each accepted
 pair, so the port takes at most one pair every two cycles, and a source
-that always offers gets exactly one pair every two cycles while no
-modulator holds the block off.
+that always offers gets one pair every two cycles while no modulator holds
+the block off. After a stall has drained, the port leaves 3 cycles between
+two accepts once, and then returns to that rate.
 
 The top counts pairs from ``fh_first``. A symbol has 3168 pairs in
 ascending subcarrier order, so pair ``i`` of a symbol belongs to two-PRB
 group ``g = i / 24`` (integer division), 0 to 131. A pair with
 ``fh_first`` restarts the count at 0. The sticky bit ``SYM_LEN_ERR`` is set
-when ``fh_first`` arrives after a symbol of other than 3168 pairs (not for
-the first symbol after a core reset), and pairs beyond the 3168th are
+when ``fh_first`` arrives after a symbol of other than 3168 pairs (not at
+the first ``fh_first`` after a core reset), and pairs beyond the 3168th are
 discarded until the next ``fh_first``.
 
 Each accepted and kept pair is sent to all four modulator ports. An RE pair
-reaches every modulator port (``modN_re_valid`` high) exactly 8 cycles
-after the edge on which the fronthaul port accepted it, when the
-modulators hold ready high. The bound is 10 cycles.
+reaches every modulator port (``modN_re_valid`` high) 8 cycles after the
+edge on which the fronthaul port accepted it, or 2 cycles after the
+previous pair if that is later, when the modulators hold ready high. The
+bound is 10 cycles.
 
 Weighting
 ---------
@@ -292,7 +301,7 @@ the inactive buffer, even if that buffer holds a complete set, so the
 newest set wins. A fill is complete at its 396th beat. A beat that arrives
 without a fill in progress is discarded. ``WT_LEN_ERR`` is set and the fill
 is dropped when ``wt_first`` arrives before the 396th beat, or when a 397th
-beat arrives.
+beat arrives before its set is swapped in.
 
 The buffers swap when a pair with ``fh_slot`` and ``fh_first`` is accepted,
 before that pair's weight read, if the inactive buffer holds a complete
@@ -327,12 +336,15 @@ position to produce. It produces a symbol of ``L`` output samples
 * The delay ``D_n`` is an unsigned number with 9 integer and 16 fraction
   bits. ``D_0`` is the working ``DELAY`` and ``D_{n+1} = clamp(D_n +
   DELAY_STEP, 0, 480.0)``. A ``DELAY`` above 480.0 is clamped at the
-  reload. A clamp of any of ``D_0`` to ``D_{L-1}`` sets ``DLY_SAT``.
+  reload. A clamp of any of ``D_0`` to ``D_{L-1}`` sets ``DLY_SAT``. Only
+  a sum below 0 or above 480.0, or a ``DELAY`` above 480.0, counts as a
+  clamp, so reaching exactly 0 or 480.0 does not set it.
 * The position is ``P_n = n * 2^16 - D_n`` in units of 2^-16 samples,
   relative to ``s0``. Its integer part is ``p = P_n >>> 16`` (it may be
   negative) and ``mu`` is bits [15:4] of ``P_n`` (12 bits).
 * The Farrow interpolator reads samples ``s0 + p + o_k`` for
-  ``k = 0 .. TAPS-1`` with ``o_k = k - floor((TAPS-1)/2)``.
+  ``k = 0 .. TAPS-1`` with ``o_k = k - floor((TAPS-1)/2)``. A sample
+  before the first one stored since the last core reset reads as zero.
 * The phase is ``phi_n``, 24 bits: ``phi_0`` is the working ``PHASE`` and
   ``phi_{n+1} = (phi_n + PHASE_STEP) mod 2^24``.
 
@@ -378,21 +390,28 @@ from a table of 1024 angles. With ``a = phi_n[23:14]``,
 Symbol release
 --------------
 
-The top counts ``RELEASE_LATENCY`` core cycles from the edge that samples
-``sym_strobe`` high and then sends one release pulse, which reaches the four
-partitions in the same cycle, 4 cycles later. A strobe during a count
-restarts it, and a strobe on the count's last cycle starts a new count after
-the release. ``RELEASE_LATENCY`` of 0 acts as 1.
+The top counts ``RELEASE_LATENCY`` core cycles from edge S, the edge that
+samples ``sym_strobe`` high, and then sends one release pulse. It drives
+``sym_release`` from edge S + ``RELEASE_LATENCY`` + 4, and the four
+partitions sample it together at edge S + ``RELEASE_LATENCY`` + 5. A count
+keeps the ``RELEASE_LATENCY`` with which it started. A strobe during a count
+restarts it with no release. A strobe sampled at the edge where the count
+ends, ``RELEASE_LATENCY`` edges after the previous strobe was sampled, gives
+the release and starts a new count. ``RELEASE_LATENCY`` of 0 acts as 1.
 
 At a release, a partition first copies its shadow registers into its working
 registers if ``CTRL.COMMIT`` is set, and the top clears ``COMMIT`` in the
-same cycle. The read side then starts the next stored symbol with ``D`` and
-``phi`` reloaded from the working registers. If it is still producing the
-previous symbol, the release is held and the next symbol starts as soon as
-the previous one ends (which needs the next symbol's start to be stored). A
-second release while one is held is merged with it. A release that reaches
-an idle read side with no stored symbol start is ignored and sets
-``NO_START``.
+same cycle. The read side then starts the next symbol with ``D`` and
+``phi`` reloaded from the working registers. A release finds the symbol's
+start once its first sample has been taken at an earlier edge than the one
+at which the partition samples the release. If the read side is still
+producing the previous symbol, the release is held and the next symbol
+starts as soon as the previous one ends (which needs the next symbol's
+start to be taken). A second release while one is held is merged with it.
+While the lane FIFO discards after a lane reset, a release is not held but
+starts the next symbol at once (see `Resets`_). A release that reaches an
+idle read side with no symbol start taken is ignored and sets ``NO_START``.
+A committed release still copies the shadow registers in that case.
 
 DFE lanes
 ---------
@@ -400,7 +419,8 @@ DFE lanes
 Each partition passes its output samples to lane N through a 16-entry
 asynchronous FIFO. The core side writes one sample at most every two core
 cycles. After a reset of either side, the lane side waits until the FIFO
-holds 12 samples of a symbol started after the reset, and then raises
+holds 12 samples of the first symbol that a release started after the
+reset, and then raises
 ``laneN_valid`` with one sample in every ``dfe_clkN`` cycle for as long as
 the FIFO has data. In normal operation the FIFO never runs empty, so the
 lane carries 491.52 MS/s with no gap across symbol boundaries. If it does

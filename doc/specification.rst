@@ -56,9 +56,9 @@ sends it to its modulator.
    8     modulator output register                          partition, south edge
    ====  =================================================  =============================
 
-A pair therefore reaches ``modN_re_valid`` exactly 8 cycles after acceptance
-when the modulators are ready, and two cycles of the 10-cycle bound stay
-unused.
+A pair therefore reaches ``modN_re_valid`` 8 cycles after acceptance when
+the modulators are ready, or 2 cycles after the previous pair if that is
+later, and two cycles of the 10-cycle bound stay unused.
 
 The output register is the head of an 8-entry elastic buffer, so the buffer
 adds no latency while it is empty. Flow control between the levels works as
@@ -425,7 +425,7 @@ port                dir  width  clock    edge   meaning
 ``re_data``         in   64     core     north  the RE pair as on ``fh_data``
 ``re_weight``       in   48     core     north  this partition's weights, zero without a valid set
 ``re_stall``        out  1      core     north  from a flop, holds the broadcast off
-``cfg_valid``       in   1      core     north  register bus request, from the top's flops
+``cfg_valid``       in   1      core     north  register bus request in any cycle, from the top's flops
 ``cfg_write``       in   1      core     north  1 for a write
 ``cfg_addr``        in   4      core     north  partition register offset
 ``cfg_wdata``       in   32     core     north  write data
@@ -696,7 +696,7 @@ interpolator's taps were changed to meet the estimate.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit be59723, the last change to
+The RTL of both levels is frozen at commit aa61cc7, the last change to
 ``rtl/``. From here an RTL change needs a reason from a report, a review or a
 failing test, and the change and its reason are recorded in ``runs/``. The
 outlines are fixed with it. ``flow/scripts/floorplan.py`` derives them from
@@ -707,7 +707,7 @@ the synthesized netlist, with every flop counted at its scan size:
    =========  ============================================================  ==================  ==================
    level      derivation                                                    core (um)           die (um)
    =========  ============================================================  ==================  ==================
-   partition  4,661 um2 of cells and 562 um2 of register files at 54%,       120.96 x 79.92      123.12 x 82.08
+   partition  4,703 um2 of cells and 562 um2 of register files at 54%,       120.96 x 80.46      123.12 x 82.62
               3:2, on the row and track grid
    top        four partitions, three 10 um channels and two side            540.00 x 176.04     542.16 x 178.20
               margins across, a 15 um south strip, the partition row
