@@ -5,8 +5,9 @@ Before design work the plan was reviewed against the requirements. The review
 worked concrete cases through the plan and kept only faults it could show.
 DR-1 to DR-13 come from that review, DR-14 to DR-19 from a second review
 of the revised plan, DR-20 to DR-31 from a review of the signed-off
-levels for hand-off, and DR-32 to DR-35 from a clean rebuild of release
-1.0. Every fix is part of the specification.
+levels for hand-off, DR-32 to DR-35 from a clean rebuild of release
+1.0, and DR-36 to DR-41 from faults found in the release candidate of
+1.0.1 and in its builds. Every fix is part of the specification.
 
 Testbench runs are named by their plusargs. They are all in
 ``tb/bohol_hbf_tb.sv`` and run with ``signoff run signoff/bohol_hbf.toml
@@ -355,6 +356,61 @@ is marked so.
      - The documents name the release commits, and the mutant row says
        which proofs are partial (runs/mutants.rst).
      - README, release notes
+
+   * - DR-36
+     - A lane reset alone, late in a symbol or just after a held
+       release, restarted that lane 7 to 50 ns behind the other three
+       for good, and its modulator was held off by up to 23 samples. The
+       lane FIFO stored again from the next symbol that the read side
+       began, which was held behind the release.
+     - serious
+     - While the lane FIFO discards, a release begins the next symbol at
+       once, and only such a symbol marks the sample at which the FIFO
+       stores again (Bohol-HBF interface, Resets and Symbol release).
+     - ``+test=dfe_reset`` (its lane restart phase), and the same at TAPS
+       5 to 8 by hand (runs/rtl-1.0.1.rst)
+   * - DR-37
+     - After a core reset, taps before the first sample stored since the
+       reset read words from before it, so lanes sent up to 247 nonzero
+       samples from all-zero input, and unknown values from power-up.
+     - serious
+     - Such taps read as zero until the line has wrapped (Bohol-HBF
+       interface, Returned samples and the delay line).
+     - ``+test=core_reset`` (its stale line phase), and TAPS 5 to 8 by
+       hand (runs/rtl-1.0.1.rst)
+   * - DR-38
+     - A core reset after the core acknowledged a read restarted the
+       access and reloaded ``read_data`` while the register port could
+       take it, so ``csr_rdata`` could catch bits in transition.
+     - serious
+     - The core acknowledges such a request again with the read data it
+       held. The port asserts that the data are stable over the
+       ``reg_clk`` cycle before the edge that takes them.
+     - ``+test=reg_reset`` (its read under core reset phase) with the
+       assertion in ``hbf_csr_port``
+   * - DR-39
+     - The top's static crossing named the partitions' whole read-data
+       bus, so 100 bits that carry data were waived unverified.
+     - minor
+     - The entry names bits 31 to 25 of each partition.
+     - sign-off crossings of the top on the release builds
+   * - DR-40
+     - The top's SDC said that sign-off times ``scan_en``, while both
+       sign-off modes hold it by case analysis.
+     - minor
+     - The comment says that only the flow bounds it, and the
+       integration notes give the tester two shift cycles of hold around
+       capture (Bohol-HBF integration notes, Scan).
+     - the integration notes
+   * - DR-41
+     - The top's register bus registers behind its access clock gate
+       came 70 ps after the top's mean arrival, for 117.5 ps of skew
+       against 100 and 522.1 ps of the north inputs' 500 ps budget in
+       the flat run. The gate was an ICGx1 RVT cell with 92.9 ps of
+       delay at SS.
+     - serious
+     - The top's tree repair sets its clock gates to ICGx2 SLVT.
+     - checks-bohol_hbf and checks-flat on the release builds
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

@@ -168,6 +168,7 @@ module access_gate_miter (
       gold.ack == gate.ack &&
       gold.cfg_valid == gate.cfg_valid &&
       gold.read_data == gate.read_data &&
+      gold.acknowledged == gate.acknowledged &&
       gold.u_request_sync.meta == gate.u_request_sync.meta &&
       gold.u_request_sync.q == gate.u_request_sync.q &&
       gold_registers.commit == gate_registers.commit &&

@@ -5,13 +5,14 @@
 // weight beat and returned sample goes into a model of the weight buffers, the RE framing
 // and the delay lines. Every modulator output and lane sample is then compared with values
 // computed from the specification formulas in bohol_hbf_ref_pkg. The +test plusarg picks the
-// scenario, and the last line says BENCH PASS or BENCH FAIL.
+// run. The three reset runs hold a second scenario each, which starts from a reset of every
+// domain. The last line says BENCH PASS or BENCH FAIL.
 module bohol_hbf_tb;
 
   import bohol_hbf_ref_pkg::*;
 
-  // Must equal the default TAPS of hbf_subarray
-  localparam int TAPS = 4;
+  // Must equal the TAPS of the four hbf_subarray instances
+  parameter int TAPS = 4;
 
   localparam int LANES = 4;
   localparam int PAIRS = 3168;
@@ -481,6 +482,16 @@ module bohol_hbf_tb;
   int symbol_length [LANES][SYMBOLS];
   bit symbol_stored [LANES][SYMBOLS];
 
+  function automatic logic [15:0] random_component();
+    return 16'($signed(16'($urandom)) >>> 1);
+  endfunction
+
+  function automatic logic [15:0] nonzero_component();
+    logic [15:0] value;
+    value = random_component();
+    return value == '0 ? 16'd1 : value;
+  endfunction
+
   function automatic logic [31:0] make_sample();
     logic [15:0] value;
     case (sample_mode)
@@ -488,7 +499,9 @@ module bohol_hbf_tb;
         value = full_scale();
         return {value, value};
       end
-      default: return {16'($signed(16'($urandom)) >>> 1), 16'($signed(16'($urandom)) >>> 1)};
+      2: return {nonzero_component(), nonzero_component()};
+      3: return '0;
+      default: return {random_component(), random_component()};
     endcase
   endfunction
 
@@ -530,6 +543,35 @@ module bohol_hbf_tb;
     smp_advance(lane);
   endfunction
 
+  // Paced sample return: sample k of the run is due pace_origin + k lane periods, and a source
+  // that is held off keeps that schedule, so the samples due and not taken measure the hold-off
+  bit smp_paced;
+  real pace_origin;
+  longint pace_limit;
+  longint pace_taken [LANES];
+  bit backlog_on [LANES];
+  longint backlog_max [LANES];
+
+  function automatic longint pace_due(real at_time);
+    longint due;
+    if (at_time < pace_origin)
+      return 0;
+    due = longint'($floor((at_time - pace_origin) / DFE_PERIOD)) + 1;
+    return due > pace_limit ? pace_limit : due;
+  endfunction
+
+  // Time of the core_clk edge that counts cycle at_cycle
+  function automatic real edge_time(longint at_cycle);
+    return (real'(at_cycle) - 0.5) * core_period;
+  endfunction
+
+  function automatic void pace_start(real origin, longint limit);
+    pace_origin = origin;
+    pace_limit = limit;
+    for (int lane = 0; lane < LANES; lane++)
+      pace_taken[lane] = 0;
+  endfunction
+
   // Registers and release model
 
   typedef struct {
@@ -549,6 +591,7 @@ module bohol_hbf_tb;
     int symbol;
     beam_t beam;
     longint released;
+    int release_number;
   } job_t;
 
   job_t jobs [LANES][JOBS];
@@ -560,6 +603,7 @@ module bohol_hbf_tb;
   longint count_end;
   longint release_pipe [$];
   longint strobe_queue [$];
+  real release_time [JOBS];
 
   function automatic void registers_reset();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -600,6 +644,8 @@ module bohol_hbf_tb;
   function automatic void release_symbol();
     int candidate;
     releases++;
+    if (releases < JOBS)
+      release_time[releases] = $realtime;
     if (expect_commit) begin
       for (int lane = 0; lane < LANES; lane++)
         working[lane] = shadow[lane];
@@ -621,7 +667,7 @@ module bohol_hbf_tb;
       end else if (job_count[lane] >= JOBS) begin
         fail("job list full, test too long");
       end else begin
-        jobs[lane][job_count[lane]] = '{candidate, working[lane], cycle};
+        jobs[lane][job_count[lane]] = '{candidate, working[lane], cycle, releases};
         job_count[lane]++;
         last_job_symbol[lane] = candidate;
         if (symbol_clamps(working[lane], planned_length(lane, candidate)))
@@ -641,7 +687,7 @@ module bohol_hbf_tb;
   bit lane_wait_start [LANES];
   real lane_ignore_until [LANES];
   longint lane_checked [LANES];
-  longint lane_skipped [LANES];
+  longint lane_zero_taps [LANES];
   longint lane_total [LANES];
   int lane_magnitude;
   bit lane_window [LANES];
@@ -649,40 +695,87 @@ module bohol_hbf_tb;
   real lane_window_last [LANES];
   longint lane_window_count [LANES];
 
-  // Expected word of output n of the lane's current symbol; returns 0 when it reads a sample
-  // never stored since the last core reset
-  function automatic bit lane_expected(int lane, output logic [33:0] word);
-    job_t job;
-    longint position;
+  // Expected word of output n of a symbol. A tap before the first sample stored since the last
+  // core reset reads as zero, and early flags it. Returns 0 when a tap is not yet returned.
+  function automatic bit expected_word(int lane, job_t job, int position, longint delay, longint phase,
+                                       output logic [33:0] word, output bit early);
+    longint offset;
     longint whole;
     logic [11:0] mu;
     int index;
     logic [31:0] window [0:7];
-    job = jobs[lane][lane_job[lane]];
-    position = longint'(lane_position[lane]) * 65536 - lane_delay[lane];
-    whole = position >>> 16;
-    mu = 12'(position >> 4);
+    early = 0;
+    offset = longint'(position) * 65536 - delay;
+    whole = offset >>> 16;
+    mu = 12'(offset >> 4);
     for (int k = 0; k < 8; k++)
       window[k] = '0;
     for (int k = 0; k < TAPS; k++) begin
       index = symbol_start[lane][job.symbol] + int'(whole) + tap_offset(TAPS, k);
       if (index < kept_base[lane])
+        early = 1;
+      else if (index >= history_count[lane])
         return 0;
-      if (index >= history_count[lane]) begin
-        fail($sformatf("lane %0d output %0d of symbol %0d needs sample %0d, not yet returned",
-                       lane, lane_position[lane], job.symbol, index));
-        return 0;
-      end
-      window[k] = history[lane][index];
+      else
+        window[k] = history[lane][index];
     end
-    word = lane_word(TAPS, window, mu, 24'(lane_phase[lane]));
+    word = lane_word(TAPS, window, mu, 24'(phase));
     return 1;
+  endfunction
+
+  // Expected word of output n of the lane's current symbol; returns 0 when it needs a sample
+  // not yet returned
+  function automatic bit lane_expected(int lane, output logic [33:0] word);
+    job_t job;
+    bit early;
+    job = jobs[lane][lane_job[lane]];
+    if (!expected_word(lane, job, lane_position[lane], lane_delay[lane], lane_phase[lane], word, early)) begin
+      fail($sformatf("lane %0d output %0d of symbol %0d needs a sample not yet returned", lane,
+                     lane_position[lane], job.symbol));
+      return 0;
+    end
+    if (early)
+      lane_zero_taps[lane]++;
+    return 1;
+  endfunction
+
+  // Symbol starts on each lane, by release: the delay from the release, whether the lane had
+  // been reset before, and whether it was the lane's first symbol after a reset
+  real start_delay [LANES][JOBS];
+  bit start_fresh [LANES][JOBS];
+  bit start_restart [LANES][JOBS];
+  int lane_resets [LANES];
+  int lane_restart_first [LANES];
+
+  function automatic longint clamped_delay(longint delay);
+    return delay > DELAY_MAX ? DELAY_MAX : delay;
+  endfunction
+
+  // A lane reset flushes the FIFO, which stores again from the next symbol that the read side
+  // begins. That is either the last one released, if the read side had not begun it yet, or a
+  // later one, and the lane's first sample tells which.
+  function automatic void restart_symbol(int lane, logic [33:0] data);
+    job_t job;
+    logic [33:0] word;
+    bit early;
+    for (int index = lane_restart_first[lane]; index < job_count[lane]; index++) begin
+      job = jobs[lane][index];
+      if (symbol_stored[lane][job.symbol]
+          && expected_word(lane, job, 0, clamped_delay(job.beam.delay), job.beam.phase, word, early)
+          && word === data) begin
+        lane_job[lane] = index;
+        $display("lane %0d restarts at %0.3f ns with the symbol of release %0d", lane, $realtime,
+                 job.release_number);
+        return;
+      end
+    end
   endfunction
 
   function automatic void lane_sample(int lane, logic [33:0] data);
     logic [33:0] expected;
     job_t job;
     bit clamped;
+    bit restarting;
     longint magnitude;
     lane_total[lane]++;
     if (lane_window[lane]) begin
@@ -693,6 +786,12 @@ module bohol_hbf_tb;
     end
     if (!checks_on || $realtime < lane_ignore_until[lane])
       return;
+    restarting = lane_wait_start[lane];
+    if (restarting) begin
+      lane_wait_start[lane] = 0;
+      backlog_on[lane] = 1;
+      restart_symbol(lane, data);
+    end
     if (lane_job[lane] >= job_count[lane]) begin
       fail($sformatf("lane %0d sample %s with no released symbol", lane, hex34(data)));
       return;
@@ -704,19 +803,20 @@ module bohol_hbf_tb;
       return;
     end
     if (lane_position[lane] == 0) begin
-      lane_delay[lane] = job.beam.delay > DELAY_MAX ? DELAY_MAX : job.beam.delay;
+      lane_delay[lane] = clamped_delay(job.beam.delay);
       lane_phase[lane] = job.beam.phase;
+      if (job.release_number < JOBS) begin
+        start_delay[lane][job.release_number] = $realtime - release_time[job.release_number];
+        start_fresh[lane][job.release_number] = lane_resets[lane] == 0;
+        start_restart[lane][job.release_number] = restarting;
+      end
     end
-    if (lane_wait_start[lane])
-      lane_wait_start[lane] = 0;
 
     if (lane_expected(lane, expected)) begin
       lane_checked[lane]++;
       if (data !== expected)
         fail($sformatf("lane %0d symbol %0d output %0d: got %s, expected %s", lane, job.symbol,
                        lane_position[lane], hex34(data), hex34(expected)));
-    end else begin
-      lane_skipped[lane]++;
     end
     magnitude = signed_field(longint'(data[16:0]), 17);
     if (magnitude < 0)
@@ -733,9 +833,10 @@ module bohol_hbf_tb;
     end
   endfunction
 
-  // Restarts a lane checker at the first symbol released from now on
+  // Restarts a lane checker at the next symbol that the lane starts, which restart_symbol picks
   function automatic void lane_restart(int lane, real ignore_ns);
     lane_job[lane] = job_count[lane];
+    lane_restart_first[lane] = job_count[lane] > 0 ? job_count[lane] - 1 : 0;
     lane_position[lane] = 0;
     lane_wait_start[lane] = 1;
     lane_ignore_until[lane] = $realtime + ignore_ns;
@@ -889,8 +990,13 @@ module bohol_hbf_tb;
 
     for (int lane = 0; lane < LANES; lane++) begin
       smp_waiting[lane] = smp_valid[lane] && !smp_ready[lane];
-      if (smp_valid[lane] && smp_ready[lane])
+      if (smp_paced && backlog_on[lane] && core_live()
+          && pace_due($realtime) - pace_taken[lane] > backlog_max[lane])
+        backlog_max[lane] = pace_due($realtime) - pace_taken[lane];
+      if (smp_valid[lane] && smp_ready[lane]) begin
+        pace_taken[lane]++;
         smp_accept(lane);
+      end
     end
 
     // release timing: count, then four cycles to the partitions
@@ -930,7 +1036,10 @@ module bohol_hbf_tb;
     // that waits for ready
     for (int lane = 0; lane < LANES; lane++) begin
       re_ready[lane] <= ready_for_cycle(lane, cycle + 1);
-      if (smp_gaps && !smp_waiting[lane])
+      if (smp_paced)
+        smp_valid[lane] <= smp_enable[lane] && core_reset_acted
+                           && pace_taken[lane] < pace_due($realtime + core_period / 2.0);
+      else if (smp_gaps && !smp_waiting[lane])
         smp_valid[lane] <= smp_enable[lane] && core_reset_acted && $urandom % 3 == 0;
       else
         smp_valid[lane] <= smp_enable[lane] && core_reset_acted;
@@ -974,6 +1083,11 @@ module bohol_hbf_tb;
 
   // Lane clocks
 
+  bit stale_watch;
+  longint stale_total [LANES];
+  longint stale_nonzero [LANES];
+  string stale_first [LANES];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_monitors
     always @(posedge dfe_clk[lane]) begin
       if (dfe_rst_n[lane]) begin
@@ -989,6 +1103,15 @@ module bohol_hbf_tb;
       if (dfe_reset_acted[lane] && lane_valid[lane] && ((!dfe_rst_n[lane] && dfe_low_edges[lane] >= 4)
           || (dfe_rst_n[lane] && dfe_high_edges[lane] <= 4)))
         fail($sformatf("lane%0d_valid high during its reset", lane));
+      if (stale_watch && lane_valid[lane]) begin
+        stale_total[lane]++;
+        if (lane_data[lane] !== '0) begin
+          if (stale_nonzero[lane] == 0)
+            stale_first[lane] = $sformatf("sample %0d after the reset, at %0.3f ns, %s", stale_total[lane] - 1,
+                                          $realtime, hex34(lane_data[lane]));
+          stale_nonzero[lane]++;
+        end
+      end
       // Outputs are judged only once the lane's reset has acted: before
       // that, the lane registers hold their power-up values.
       if (dfe_reset_acted[lane] && lane_valid[lane])
@@ -999,6 +1122,7 @@ module bohol_hbf_tb;
   // Register port
 
   int access_cycles_max;
+  int access_cycles;
 
   always @(posedge reg_clk) begin
     if (reg_rst_n) begin
@@ -1034,6 +1158,7 @@ module bohol_hbf_tb;
     if (!csr_ack)
       fail($sformatf("no csr_ack for access to 0x%04h", address));
     data = csr_rdata;
+    access_cycles = waited;
     if (waited > access_cycles_max)
       access_cycles_max = waited;
     @(negedge reg_clk);
@@ -1194,6 +1319,26 @@ module bohol_hbf_tb;
     wait_cycles(8);
     checks_on = 1;
     repeat (5) @(posedge reg_clk);
+  endtask
+
+  // A run's second scenario starts from a reset of every domain. Each modulator drops the symbol
+  // it was returning while the core is held, so that the scenario's first strobe finds every
+  // source at the start of a symbol. The scenario's own bring_up then ends the reset.
+  task automatic reset_for_scenario(string name);
+    $display("%s: every domain reset at %0.3f ns", name, $realtime);
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      dfe_rst_n[lane] = 0;
+    while (!core_held())
+      @(posedge core_clk);
+    @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (smp_position[lane] > 0) begin
+        smp_position[lane] = smp_length[lane] - 1;
+        smp_advance(lane);
+      end
+    end
   endtask
 
   // Waits until every lane has produced every released symbol
@@ -2075,6 +2220,297 @@ module bohol_hbf_tb;
       check_lane_status(lane);
   endtask
 
+  // Lane resets alone and the symbol timing
+
+  function automatic real phase_gap(int lane, int other);
+    real gap;
+    gap = dfe_offset(lane) - dfe_offset(other);
+    return gap < 0.0 ? -gap : gap;
+  endfunction
+
+  task automatic wait_after_release(int count, real delay_ns);
+    wait_releases(count);
+    if (release_time[count] + delay_ns > $realtime)
+      #(release_time[count] + delay_ns - $realtime);
+  endtask
+
+  task automatic pulse_lane_reset(int lane, real length_ns);
+    $display("lane %0d reset for %0.2f ns at %0.3f ns, %0.3f ns after release %0d", lane, length_ns, $realtime,
+             $realtime - release_time[releases], releases);
+    if (lane_resets[lane] == 0)
+      backlog_max[lane] = 0;
+    lane_resets[lane]++;
+    backlog_on[lane] = 0;
+    dfe_rst_n[lane] = 0;
+    lane_restart(lane, 3.0 * DFE_PERIOD);
+    #(length_ns);
+    dfe_rst_n[lane] = 1;
+  endtask
+
+  // A lane that was reset must start each symbol after its restart symbol at the delay from the
+  // release of the lanes never reset, within two lane periods and the lane clocks' phase difference
+  function automatic void check_alignment(int first_release);
+    string line;
+    string note;
+    real limit;
+    real apart;
+    int compared [LANES];
+    for (int lane = 0; lane < LANES; lane++)
+      compared[lane] = 0;
+    for (int number = first_release; number <= releases && number < JOBS; number++) begin
+      line = $sformatf("release %0d, first lane sample after it:", number);
+      for (int lane = 0; lane < LANES; lane++) begin
+        note = start_restart[lane][number] ? " restart" : (start_fresh[lane][number] ? "" : " after reset");
+        if (start_delay[lane][number] < 0.0)
+          line = {line, $sformatf(" lane %0d none;", lane)};
+        else
+          line = {line, $sformatf(" lane %0d %0.3f ns%s;", lane, start_delay[lane][number], note)};
+      end
+      $display("%s", line);
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (start_delay[lane][number] < 0.0 || start_fresh[lane][number] || start_restart[lane][number])
+          continue;
+        for (int other = 0; other < LANES; other++) begin
+          if (start_delay[other][number] < 0.0 || !start_fresh[other][number])
+            continue;
+          compared[lane]++;
+          limit = 2.0 * DFE_PERIOD + phase_gap(lane, other);
+          apart = start_delay[lane][number] - start_delay[other][number];
+          if (apart > limit || apart < -limit)
+            fail($sformatf("lane %0d starts the symbol of release %0d %0.3f ns after it, lane %0d (never reset) %0.3f ns: %0.3f ns apart, limit %0.3f ns",
+                           lane, number, start_delay[lane][number], other, start_delay[other][number], apart, limit));
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_resets[lane] > 0 && compared[lane] == 0)
+        fail($sformatf("lane %0d: no symbol after its restart to compare with a lane never reset", lane));
+    end
+  endfunction
+
+  // A reset lane's modulator must be held off no longer than those of the lanes never reset
+  function automatic void check_backlog();
+    longint fresh_max;
+    int fresh_lanes;
+    fresh_max = 0;
+    fresh_lanes = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_resets[lane] > 0)
+        $display("mod%0d: up to %0d samples due and not taken after the lane's first restart", lane,
+                 backlog_max[lane]);
+      else
+        $display("mod%0d: up to %0d samples due and not taken", lane, backlog_max[lane]);
+      if (lane_resets[lane] == 0) begin
+        fresh_lanes++;
+        if (backlog_max[lane] > fresh_max)
+          fresh_max = backlog_max[lane];
+      end
+    end
+    if (fresh_lanes == 0)
+      fail("no lane left without a reset to compare with");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_resets[lane] > 0 && backlog_max[lane] > fresh_max + 2)
+        fail($sformatf("mod%0d held off with up to %0d samples due after its lane's reset, against %0d for the lanes never reset",
+                       lane, backlog_max[lane], fresh_max));
+    end
+  endfunction
+
+  task automatic test_lane_reset_align();
+    int lengths [$];
+    int symbols;
+    int base;
+    longint first_strobe;
+    symbols = 15;
+    for (int index = 0; index < symbols; index++)
+      lengths.push_back(400);
+    set_sample_plan(lengths, 400);
+    smp_paced = 1;
+    bring_up();
+    base = releases;
+    reg_write(ADDR_LATENCY, 32'd85);
+    first_strobe = cycle + 100;
+    pace_start(edge_time(first_strobe) + 60.0, longint'(symbols) * 400 + 16);
+    void'(schedule_strobes(first_strobe, lengths));
+
+    wait_releases(base + 3);
+    for (int lane = 0; lane < LANES; lane++) begin
+      backlog_on[lane] = 1;
+      backlog_max[lane] = 0;
+    end
+
+    // Late in a symbol, and shortly after a release that the read side may still hold, on
+    // lanes 0 to 2 with lane 3 as the reference
+    wait_after_release(base + 4, 0.9 * 400 * DFE_PERIOD);
+    pulse_lane_reset(0, 12.0);
+    wait_after_release(base + 6, 2.0);
+    pulse_lane_reset(1, 12.0);
+    wait_after_release(base + 8, 0.75 * 400 * DFE_PERIOD);
+    pulse_lane_reset(2, 20.0);
+    wait_after_release(base + 10, 0.95 * 400 * DFE_PERIOD);
+    pulse_lane_reset(0, 8.2);
+    wait_after_release(base + 11, 1.5);
+    pulse_lane_reset(2, 12.0);
+
+    wait_releases(base + symbols);
+    wait_lanes_done(5000.0);
+    check_lanes_ran(symbols);
+    check_alignment(base + 1);
+    check_backlog();
+    check_top_status();
+    for (int lane = 0; lane < LANES; lane++)
+      check_lane_status(lane);
+  endtask
+
+  // Delay-line words written before a core reset
+
+  task automatic test_stale_line();
+    int lengths [$];
+    longint first_strobe;
+    longint limit;
+    int released;
+    bit filled;
+    lengths = '{400, 400, 400};
+    set_sample_plan(lengths, 400);
+    sample_mode = 2;
+    smp_paced = 1;
+    bring_up();
+    released = releases;
+    reg_write(ADDR_LATENCY, 32'd85);
+    first_strobe = cycle + 100;
+    pace_start(edge_time(first_strobe) + 60.0, 3 * 400);
+    void'(schedule_strobes(first_strobe, lengths));
+    wait_releases(released + 3);
+    limit = cycle + 3000;
+    do begin
+      @(posedge core_clk);
+      filled = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pace_taken[lane] < 3 * 400)
+          filled = 0;
+      end
+    end while (!filled && cycle < limit);
+    if (!filled)
+      fail("stale line: the partitions did not take the three symbols of nonzero samples");
+    wait_cycles(20);
+
+    // every word of every line now holds nonzero samples
+    sample_mode = 3;
+    for (int lane = 0; lane < LANES; lane++)
+      smp_next_data[lane] = make_sample();
+    @(negedge core_clk);
+    core_rst_n = 0;
+    #12.0;
+    core_rst_n = 1;
+    while (!core_live())
+      @(negedge core_clk);
+
+    reg_write(ADDR_LATENCY, 32'd85);
+    reg_write(lane_address(0, OFFSET_DELAY), 32'h00f56000);
+    commit();
+    released = releases;
+    lengths = '{400, 400, 400, 400};
+    first_strobe = cycle + 100;
+    pace_start(edge_time(first_strobe) + 60.0, 4 * 400 + 16);
+    stale_watch = 1;
+    void'(schedule_strobes(first_strobe, lengths));
+    wait_releases(released + 4);
+    wait_lanes_done(5000.0);
+    stale_watch = 0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("stale line: lane %0d sent %0d samples after the core reset, %0d of them nonzero", lane,
+               stale_total[lane], stale_nonzero[lane]);
+      if (stale_nonzero[lane] > 0)
+        $display("stale line: lane %0d first nonzero sample: %s", lane, stale_first[lane]);
+      if (stale_total[lane] < 4 * 400)
+        fail($sformatf("stale line: lane %0d sent %0d samples after the core reset, expected %0d", lane,
+                       stale_total[lane], 4 * 400));
+      if (stale_nonzero[lane] > 0)
+        fail($sformatf("stale line: lane %0d sent %0d nonzero samples from a line of zero samples, the first %s",
+                       lane, stale_nonzero[lane], stale_first[lane]));
+      if (lane_job[lane] < 4)
+        fail($sformatf("lane %0d produced %0d symbols after the core reset, expected 4", lane, lane_job[lane]));
+    end
+    check_top_status();
+    for (int lane = 0; lane < LANES; lane++)
+      check_lane_status(lane);
+  endtask
+
+  // Core reset while the register port takes read data
+
+  real reset_length;
+  bit pulse_done;
+
+  task automatic test_read_reset();
+    logic [31:0] data;
+    int waited;
+    int before_count;
+    int reset_count;
+    int normal_cycles;
+    for (int lane = 0; lane < LANES; lane++)
+      smp_enable[lane] = 0;
+    bring_up();
+    before_count = 0;
+    reset_count = 0;
+
+    // undisturbed read
+    reg_write(ADDR_LATENCY, 32'h0000a5a5);
+    reg_check(ADDR_LATENCY, 32'h0000a5a5, "RELEASE_LATENCY");
+    normal_cycles = access_cycles;
+
+    for (int step = 0; step <= 60; step++) begin
+      reset_length = 30.0 + 0.25 * step;
+      reg_write(ADDR_LATENCY, 32'h0000a5a5);
+      pulse_done = 0;
+      // The port raises its request on the second reg_clk edge after csr_req, and the core
+      // acknowledges on the fourth core_clk edge after that. The reset is timed from there,
+      // and a csr_ack on the undisturbed read's edge shows that the port caught the acknowledge.
+      // The extra 0.1 ns keeps both reset edges off the core_clk edges, where the bench's
+      // count of reset edges and the design's synchronizer could see them in either order.
+      fork
+        begin
+          @(posedge csr_req);
+          repeat (2) @(posedge reg_clk);
+          repeat (4) @(posedge core_clk);
+          #14.1;
+          core_rst_n = 0;
+          #(reset_length);
+          core_rst_n = 1;
+          pulse_done = 1;
+        end
+      join_none
+      csr_access(0, ADDR_LATENCY, '0, data);
+      waited = 0;
+      while (!pulse_done && waited < 20) begin
+        @(posedge reg_clk);
+        waited++;
+      end
+      if (!pulse_done) begin
+        fail($sformatf("read reset: no core reset during the read, step %0d", step));
+        break;
+      end
+
+      $display("read reset: core low %0.2f ns from 14.1 ns after the acknowledge: csr_rdata 0x%08h, csr_ack after %0d reg_clk cycles",
+               reset_length, data, access_cycles);
+      if (access_cycles != normal_cycles)
+        fail($sformatf("read reset: core low %0.2f ns: csr_ack after %0d reg_clk cycles, %0d without the reset, so the reset came before the port caught the acknowledge",
+                       reset_length, access_cycles, normal_cycles));
+      if (data === 32'h0000a5a5)
+        before_count++;
+      else if (data === 32'h00000040)
+        reset_count++;
+      else
+        fail($sformatf("read reset: core low %0.2f ns: RELEASE_LATENCY read 0x%08h, expected 0x0000a5a5 or the reset value 0x00000040",
+                       reset_length, data));
+      while (!core_live())
+        @(negedge core_clk);
+      reg_check(ADDR_LATENCY, 32'd64, "RELEASE_LATENCY after the core reset");
+    end
+    $display("read reset: %0d reads returned the value before the reset, %0d the reset value", before_count,
+             reset_count);
+  endtask
+
   logic [159:0] weight_vectors [0:4095];
   logic [331:0] lane_vectors [0:4095];
 
@@ -2181,6 +2617,7 @@ module bohol_hbf_tb;
     re_window_count = 0;
     beats_taken = 0;
     access_cycles_max = 0;
+    access_cycles = 0;
     count_end = 0;
     scan_en = 0;
     scan_in = '0;
@@ -2216,7 +2653,19 @@ module bohol_hbf_tb;
       stall_to[lane] = 0;
       lane_window[lane] = 0;
       lane_checked[lane] = 0;
-      lane_skipped[lane] = 0;
+      lane_zero_taps[lane] = 0;
+      pace_taken[lane] = 0;
+      backlog_on[lane] = 0;
+      backlog_max[lane] = 0;
+      lane_resets[lane] = 0;
+      lane_restart_first[lane] = 0;
+      stale_total[lane] = 0;
+      stale_nonzero[lane] = 0;
+      for (int index = 0; index < JOBS; index++) begin
+        start_delay[lane][index] = -1.0;
+        start_fresh[lane][index] = 0;
+        start_restart[lane][index] = 0;
+      end
       lane_total[lane] = 0;
       re_outputs[lane] = 0;
       last_job_symbol[lane] = -1;
@@ -2235,6 +2684,14 @@ module bohol_hbf_tb;
     end
     last_ready_low = -1000;
     last_ready_stall = -1000;
+    smp_paced = 0;
+    pace_origin = 1.0e12;
+    pace_limit = 0;
+    stale_watch = 0;
+    reset_length = 0.0;
+    pulse_done = 0;
+    for (int index = 0; index < JOBS; index++)
+      release_time[index] = 0.0;
     ready_mode = 0;
     smp_gaps = 0;
     re_mode = 0;
@@ -2269,9 +2726,21 @@ module bohol_hbf_tb;
       "delay_range": test_delay_range();
       "commit": test_commit();
       "full_scale": test_full_scale();
-      "core_reset": test_core_reset();
-      "dfe_reset": test_dfe_reset();
-      "reg_reset": test_reg_reset();
+      "core_reset": begin
+        test_core_reset();
+        reset_for_scenario("stale line");
+        test_stale_line();
+      end
+      "dfe_reset": begin
+        test_dfe_reset();
+        reset_for_scenario("lane reset align");
+        test_lane_reset_align();
+      end
+      "reg_reset": begin
+        test_reg_reset();
+        reset_for_scenario("read reset");
+        test_read_reset();
+      end
       "symbol_length": test_symbol_length();
       "vectors": test_vectors();
       "random": test_random();
@@ -2292,8 +2761,8 @@ module bohol_hbf_tb;
     checked = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       checked += lane_checked[lane];
-      $display("lane %0d: %0d samples, %0d checked, %0d skipped (unstored window), %0d symbols",
-               lane, lane_total[lane], lane_checked[lane], lane_skipped[lane], lane_job[lane]);
+      $display("lane %0d: %0d samples, %0d checked, %0d with taps before the first stored sample, %0d symbols",
+               lane, lane_total[lane], lane_checked[lane], lane_zero_taps[lane], lane_job[lane]);
       $display("mod%0d: %0d RE pairs checked", lane, re_outputs[lane]);
     end
     $display("pairs accepted %0d, beats taken %0d, swaps %0d, swap misses %0d, releases %0d",
