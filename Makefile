@@ -390,6 +390,11 @@ ci-model:
 proofs:
 	$(PYTHON) formal/run_proofs.py --out $(BUILD)/formal
 
+# The reset, vector and delay tests with the partitions at TAPS 4 to 8
+.PHONY: bench-taps
+bench-taps:
+	$(PYTHON) scripts/bench_taps.py --taps 4 5 6 7 8 --out $(BUILD)/bench_taps --jobs $(NUM_CORES)
+
 ci-signoff:
 	signoff run signoff/hbf_subarray.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hbf_subarray
 	signoff run signoff/bohol_hbf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bohol_hbf

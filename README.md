@@ -156,6 +156,7 @@ of their inputs changes.
 | `make handoff-update`, `handoff-compare` | the small views and the manifest copied to handoff/ for a release commit; the committed manifest against the rebuilt one |
 | `make integration-tables` | the tables of doc/integration.rst from a build and its checks, with BUILD, CHECKS, TOP_RUN and PARTITION_RUN |
 | `make proofs` | equivalence proofs of the mutants that the testbench cannot catch (formal/) |
+| `make bench-taps` | the reset, vector and delay-range runs of the bench with the partitions at TAPS 4 to 8 (Verilator, about 10 min; not in CI) |
 | `make ci` | the test command below |
 | `python3 scripts/stage_compare.py A B` | two build folders compared stage by stage by content, up to the first stage that differs |
 
