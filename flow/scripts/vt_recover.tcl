@@ -40,6 +40,19 @@ proc ::vt_wns { } {
   return $worst
 }
 
+# Wire parasitics of every net on a swapped cell
+# swapMaster leaves the nets of the cell without wire parasitics, so the
+# timer sees pin loads only until they are estimated again. A capture clock
+# leaf seen without its wire came 2 ps early, and the stage stopped on that
+# false loss (runs hs-rc5 and hs-rc6).
+proc ::vt_parasitics { } {
+  if { [grt::have_routes] } {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 proc ::vt_swap { inst suffix } {
   set name [[$inst getMaster] getName]
   regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$suffix" other
@@ -96,6 +109,7 @@ foreach threshold {300 200 150 100 70} {
       lappend swapped $inst
     }
   }
+  vt_parasitics
 
   set restored 0
   for { set pass 0 } { $pass < 5 } { incr pass } {
@@ -113,6 +127,7 @@ foreach threshold {300 200 150 100 70} {
       set index [lsearch -exact $swapped $inst]
       set swapped [lreplace $swapped $index $index]
     }
+    vt_parasitics
     incr restored [llength $back]
   }
 
@@ -132,11 +147,43 @@ foreach threshold {300 200 150 100 70} {
 }
 
 # Loads of the worst path
-# A swapped cell that loads a net of the worst path slows that net's driver
-# through its pin capacitance, however much slack it has itself. The scan
-# enable's tree lost 1.9 ps that way (run hs-rc5). Such cells go back, until
-# the worst path is no worse than at the start or none is left.
-for { set round 0 } { $round < 10 } { incr round } {
+# A swapped cell slows the drivers of the nets it loads through its pin
+# capacitance, however much slack it has itself, and on a clock leaf it
+# moves the capture edge. Such cells on the worst path's data and clock nets
+# go back, until the worst path is no worse than at the start or none is
+# left.
+proc ::clock_nets { inst } {
+  set nets {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getName] == "CLK" && [$iterm getNet] != "NULL" } {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [dict exists $nets [$net getName]] } {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if { ![$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG|CKINV)} [[$driver getMaster] getName]] } {
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" \
+            && [[$input getNet] getSigType] ni {POWER GROUND} } {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+for { set round 0 } { $round < 40 } { incr round } {
   set worst [vt_wns]
   if { $worst >= $start_wns - 1.0 } {
     break
@@ -146,13 +193,23 @@ for { set round 0 } { $round < 10 } { incr round } {
     if { [get_property $path slack] > $worst + 0.01 } {
       continue
     }
+    set ends {}
     foreach point [get_property $path points] {
       set iterm [sta::sta_to_db_pin [get_property $point pin]]
       if { $iterm == "NULL" || $iterm == "" } {
         continue
       }
+      lappend ends [$iterm getInst]
       set net [$iterm getNet]
       if { $net != "NULL" } {
+        dict set path_nets [$net getName] $net
+      }
+    }
+    foreach inst [list [lindex $ends 0] [lindex $ends end]] {
+      if { $inst == "" } {
+        continue
+      }
+      foreach net [clock_nets $inst] {
         dict set path_nets [$net getName] $net
       }
     }
@@ -161,14 +218,15 @@ for { set round 0 } { $round < 10 } { incr round } {
   dict for {name net} $path_nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [lsearch -exact $::vt_lowered $inst] >= 0 } {
+      set index [lsearch -exact $::vt_lowered $inst]
+      if { $index >= 0 } {
         vt_swap $inst SL
-        set index [lsearch -exact $::vt_lowered $inst]
         set ::vt_lowered [lreplace $::vt_lowered $index $index]
         incr back
       }
     }
   }
+  vt_parasitics
   utl::info FLW 968 [format "vt_recover: %d cells on the worst path's nets back to SLVT, WNS %.1f ps" \
     $back [vt_wns]]
   if { $back == 0 } {
