@@ -114,17 +114,36 @@ Flow changes in the same commit
 -------------------------------
 
 Two changes to the flow went with the RTL, because the new netlist met
-them. The first build of the new RTL (hs-rc5) failed at the partition's
-global route in ``vt_recover.tcl``, which stops
-the flow when its swaps cost the worst path more than 1 ps: WNS went from
--25.1 ps to -27.0 ps on a ``scan_en`` path to a lane FIFO flop's ``SE``
-pin. The cells it had swapped to LVT had slack to spare, but they loaded
-nets of that path, and their pin capacitance slowed its drivers. The
-script now puts back the swapped cells that load the worst path's nets
-until WNS is within 1 ps of the start. The top's tree repair sets every
-clock gate to ICGx2 SLVT, because the register bus's ICGx1 RVT access gate
-put its registers 70 ps after the top's mean arrival (skew 117.5 ps
-against 100 in top-rc3). The release build records what they gave.
+them. The first build of the new RTL (hs-rc5) stopped at the partition's
+global route in ``vt_recover.tcl``, which stops the flow when its swaps
+cost the worst path more than 1 ps: WNS went from -25.1 ps to -27.0 ps.
+We took the cause to be the pin capacitance of the swapped cells on the
+worst path's nets, and aa61cc7 made the script put such cells back. The
+next build (hs-rc6) stopped at the same place with the same figures, and
+the new loop found no such cell::
+
+    [INFO FLW-0940] vt_recover: 12246 SLVT of 39318 cells (31.1%), 10615 allowed, WNS -25.1 ps
+    [INFO FLW-0941] vt_recover: above 300 ps, 1631 to LVT, 0 of them back; SLVT 27.0%, WNS -27.0 ps
+    [INFO FLW-0968] vt_recover: 0 cells on the worst path's nets back to SLVT, WNS -27.0 ps
+    [ERROR FLW-0942] vt_recover: WNS went from -25.1 to -27.0 ps
+
+We ran the script's first round on hs-rc6's clock-tree database with
+placement parasitics and compared the worst path before and after. The
+data path was the same. The capture clock leaf of
+``u_weighting/product0[27]`` had lost its wire: 8.81 fF of load before and
+6.80 fF after, 0.41 ps of wire delay before and none after, so the capture
+edge came 1.8 ps early and the setup time grew by 0.8 ps. ``swapMaster``
+leaves the nets of the swapped cell without wire parasitics, and the
+script timed them with pin loads only. ef7507d estimates the parasitics
+again after each batch of swaps. On the same database the first round
+then gives -34.7 to -34.9 ps, where it gave -37.5 ps. The loop that puts
+back cells on the worst path's nets stays, and now follows both clock paths
+as well.
+
+The top's tree repair sets every clock gate to ICGx2 SLVT, because the
+register bus's ICGx1 RVT access gate put its registers 70 ps after the
+top's mean arrival (skew 117.5 ps against 100 in top-rc3). The release
+build records what it gave.
 
 Not run
 -------

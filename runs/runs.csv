@@ -47,4 +47,5 @@ hs-rc3,hbf_subarray,GDS and sign-off,2.1,0,9.0,0,0,5052,39106,27.0,release 1.0.1
 top-rc3,bohol_hbf,GDS and sign-off,21.3,0,12.4,0,0,749,5272,22.2,release 1.0.1 first build on hs-rc3; SIGNOFF FAIL only on rebuilt and levels before its views were committed; own checks FAIL: top register skew 117.5 ps (register bus access clock) and flat north inputs 522.1 of 500 ps
 hs-rc4,hbf_subarray,GDS and sign-off,2.1,0,9.0,0,0,5052,39106,27.0,release 1.0.1 second build of 59fac1f; every stage output and view equal to hs-rc3's; SIGNOFF PASS 30 with --release at 03915b1 (rebuilt 6 of 6, record 18 of 18)
 top-rc4,bohol_hbf,GDS and sign-off,21.3,0,12.4,0,0,749,5272,22.2,release 1.0.1 second build; every stage output and view equal to top-rc3's; SIGNOFF PASS 31 with --release at 03915b1
-hs-rc5,hbf_subarray,global route (stopped),-27.0,,,,,,,,first build of the new RTL (aa61cc7 before the vt_recover fix); vt_recover stopped the stage with WNS -25.1 to -27.0 ps on a scan_en path to a lane FIFO SE pin; see runs/rtl-1.0.1.rst
+hs-rc5,hbf_subarray,global route (stopped),-27.0,,,,,,,,first build of the new RTL; vt_recover stopped the stage with WNS -25.1 to -27.0 ps; see runs/rtl-1.0.1.rst
+hs-rc6,hbf_subarray,global route (stopped),-27.0,,,,,,,,clean build of bdd3848; vt_recover stopped the stage again with the same figures; cause: swapMaster leaves the swapped cells' nets without wire parasitics (fixed in ef7507d); see runs/rtl-1.0.1.rst
