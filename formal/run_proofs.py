@@ -39,9 +39,12 @@ PROOFS = [
              "  // Fifth word source\n"),
         ],
     },
+    # Rounding constant of c_0 reads 160 instead of 128. The number is from the
+    # draw before the lane restart RTL, where the draw now numbers a caught
+    # mutant 29.
     {
         "name": "farrow_rounding",
-        "mutant": "hbf_subarray 29",
+        "mutant": "hbf_subarray 29, earlier draw",
         "file": "hbf_farrow.sv",
         "module": "hbf_farrow",
         "edits": [
@@ -73,6 +76,56 @@ PROOFS = [
              "    .test_enable(~scan_en),\n"),
         ],
     },
+    # These two mutate a port connection of hbf_sample_path. The miter connects
+    # both read sides itself, and the copy only checks that the connection
+    # stands in the RTL as the mutation expects.
+    {
+        "name": "restart_arrived",
+        "mutant": "hbf_subarray 10",
+        "file": "hbf_sample_path.sv",
+        "module": "hbf_sample_path",
+        "edits": [
+            ("    .restart_arrived (out_valid & out_first),\n",
+             "    .restart_arrived (out_first),\n"),
+        ],
+    },
+    {
+        "name": "restart_stuck",
+        "mutant": "bohol_hbf 25",
+        "file": "hbf_sample_path.sv",
+        "module": "hbf_sample_path",
+        "edits": [
+            ("    .restart_arrived (out_valid & out_first),\n",
+             "    .restart_arrived (1'b1),\n"),
+        ],
+    },
+    {
+        "name": "horner_valid",
+        "mutant": "bohol_hbf 96",
+        "copies": [
+            {
+                "file": "hbf_horner_stage.sv",
+                "module": "hbf_horner_stage",
+                "edits": [
+                    ("    if (rst) begin\n"
+                     "      mid_valid <= 1'b0;\n",
+                     "    mid_valid <= in_valid;\n"
+                     "    if (rst) begin\n"),
+                ],
+            },
+            {
+                "file": "hbf_farrow.sv",
+                "module": "hbf_farrow",
+                "edits": [
+                    ("    hbf_horner_stage #(\n"
+                     "      .H_BITS   (H_BITS),\n",
+                     "    hbf_horner_stage_pick #(\n"
+                     "      .LAST     (j == STAGES),\n"
+                     "      .H_BITS   (H_BITS),\n"),
+                ],
+            },
+        ],
+    },
     {
         "name": "bank1_write",
         "mutant": "bohol_hbf 113",
@@ -87,20 +140,22 @@ PROOFS = [
 
 
 def make_mutant(proof, work, rtl):
-    text = (rtl / proof["file"]).read_text()
-    header = f"module {proof['module']} "
-    if text.count(header) != 1:
-        raise RuntimeError(f"{proof['file']}: module header of {proof['module']} not found once")
-    text = text.replace(header, f"module {proof['module']}_mutant ")
-    for old, new in proof["edits"]:
-        count = text.count(old)
-        if count != 1:
-            raise RuntimeError(f"{proof['file']}: edit text found {count} times: {old.strip()!r}")
-        text = text.replace(old, new)
-    target = work / (proof["module"] + "_mutant.sv")
-    target.write_text(f"// Made by formal/run_proofs.py from rtl/{proof['file']} with the {proof['name']} mutation\n"
-                      + text)
-    return target
+    # A mutant drawn in one instance of a shared module needs a second copy,
+    # of the parent, that uses the mutated module there alone.
+    for copy in proof.get("copies", [proof]):
+        text = (rtl / copy["file"]).read_text()
+        header = f"module {copy['module']} "
+        if text.count(header) != 1:
+            raise RuntimeError(f"{copy['file']}: module header of {copy['module']} not found once")
+        text = text.replace(header, f"module {copy['module']}_mutant ")
+        for old, new in copy["edits"]:
+            count = text.count(old)
+            if count != 1:
+                raise RuntimeError(f"{copy['file']}: edit text found {count} times: {old.strip()!r}")
+            text = text.replace(old, new)
+        target = work / (copy["module"] + "_mutant.sv")
+        target.write_text(f"// Made by formal/run_proofs.py from rtl/{copy['file']} with the {proof['name']} mutation\n"
+                          + text)
 
 
 def run_proof(proof, out, timeout, formal, rtl):

@@ -12,10 +12,13 @@ module sample_first_miter (
   input logic [23:0]  phase_step,
   input logic [8:0]   accepted,
   input logic [8:0]   stored,
+  input logic         wrapped,
   input logic         mark_valid,
   input logic [8:0]   mark_index,
   input logic [4:0]   out_space,
   input logic         retire,
+  input logic         discarding,
+  input logic         restart_arrived,
   input logic [63:0]  rdata0,
   input logic [63:0]  rdata1
 );
@@ -29,6 +32,8 @@ module sample_first_miter (
   logic [READ_BITS-1:0]   gate_read;
   logic                   gold_sample_first;
   logic                   gate_sample_first;
+  logic signed [10:0]     gold_sample_base;
+  logic signed [10:0]     gate_sample_base;
   logic [WINDOW_BITS-1:0] gold_window;
   logic [WINDOW_BITS-1:0] gate_window;
 
@@ -45,12 +50,15 @@ module sample_first_miter (
     .phase_step      (phase_step),
     .accepted        (accepted),
     .stored          (stored),
+    .wrapped         (wrapped),
     .mark_valid      (mark_valid),
     .mark_index      (mark_index),
     .mark_take       (gold_read[0]),
     .read_index      (gold_read[9:1]),
     .out_space       (out_space),
     .retire          (retire),
+    .discarding      (discarding),
+    .restart_arrived (restart_arrived),
     .ren             (gold_read[10]),
     .raddr0          (gold_read[17:11]),
     .raddr1          (gold_read[24:18]),
@@ -62,6 +70,7 @@ module sample_first_miter (
     .sample_same_word(gold_read[30]),
     .sample_reload   (gold_read[31]),
     .sample_first    (gold_sample_first),
+    .sample_base     (gold_sample_base),
     .sample_mu       (gold_read[43:32]),
     .sample_angle    (gold_read[53:44]),
     .dly_sat_event   (gold_read[54]),
@@ -81,12 +90,15 @@ module sample_first_miter (
     .phase_step      (phase_step),
     .accepted        (accepted),
     .stored          (stored),
+    .wrapped         (wrapped),
     .mark_valid      (mark_valid),
     .mark_index      (mark_index),
     .mark_take       (gate_read[0]),
     .read_index      (gate_read[9:1]),
     .out_space       (out_space),
     .retire          (retire),
+    .discarding      (discarding),
+    .restart_arrived (restart_arrived),
     .ren             (gate_read[10]),
     .raddr0          (gate_read[17:11]),
     .raddr1          (gate_read[24:18]),
@@ -98,6 +110,7 @@ module sample_first_miter (
     .sample_same_word(gate_read[30]),
     .sample_reload   (gate_read[31]),
     .sample_first    (gate_sample_first),
+    .sample_base     (gate_sample_base),
     .sample_mu       (gate_read[43:32]),
     .sample_angle    (gate_read[53:44]),
     .dly_sat_event   (gate_read[54]),
@@ -119,6 +132,7 @@ module sample_first_miter (
     .sample_same_word(gold_read[30]),
     .sample_reload   (gold_read[31]),
     .sample_first    (gold_sample_first),
+    .sample_base     (gold_sample_base),
     .sample_mu       (gold_read[43:32]),
     .sample_angle    (gold_read[53:44]),
     .window_valid    (gold_window[0]),
@@ -143,6 +157,7 @@ module sample_first_miter (
     .sample_same_word(gate_read[30]),
     .sample_reload   (gate_read[31]),
     .sample_first    (gate_sample_first),
+    .sample_base     (gate_sample_base),
     .sample_mu       (gate_read[43:32]),
     .sample_angle    (gate_read[53:44]),
     .window_valid    (gate_window[0]),
@@ -160,6 +175,7 @@ module sample_first_miter (
       gold.held == gate.held &&
       gold.reload_pending == gate.reload_pending &&
       gold.first_pending == gate.first_pending &&
+      gold.restart_pending == gate.restart_pending &&
       gold.saturation_pending == gate.saturation_pending &&
       gold.read_index == gate.read_index &&
       gold.bank1_base == gate.bank1_base &&
@@ -183,6 +199,7 @@ module sample_first_miter (
       gold.raddr0 == gate.raddr0 &&
       gold.read_swap == gate.read_swap &&
       gold.sample_odd == gate.sample_odd &&
+      gold.sample_base == gate.sample_base &&
       gold.sample_mu == gate.sample_mu &&
       gold.sample_angle == gate.sample_angle &&
       gold_taps.data_first_pair == gate_taps.data_first_pair &&
@@ -190,6 +207,7 @@ module sample_first_miter (
       gold_taps.data_swap == gate_taps.data_swap &&
       gold_taps.data_odd == gate_taps.data_odd &&
       gold_taps.data_first == gate_taps.data_first &&
+      gold_taps.data_zero == gate_taps.data_zero &&
       gold_taps.data_mu == gate_taps.data_mu &&
       gold_taps.data_angle == gate_taps.data_angle &&
       gold_taps.first_lower == gate_taps.first_lower &&
@@ -221,6 +239,7 @@ module sample_first_miter (
   // Equal outputs in every cycle
   always @(*) begin
     assert (gold_read == gate_read);
+    assert (gold_sample_base == gate_sample_base);
     assert (gold_window == gate_window);
   end
 

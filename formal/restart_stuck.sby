@@ -1,0 +1,22 @@
+# Top mutant: restart_arrived stuck at 1 (hbf_sample_path)
+[options]
+mode prove
+depth 8
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang hbf_sample_write.sv hbf_sample_read.sv reset_rule.sv restart_pending_miter.sv --top restart_pending_miter -G STUCK=1
+hierarchy -top restart_pending_miter
+proc
+chformal -remove a:src=hbf_*
+prep -top restart_pending_miter
+memory_map
+opt -full
+
+[files]
+@RTL@/hbf_sample_write.sv
+@RTL@/hbf_sample_read.sv
+@FORMAL@/reset_rule.sv
+@FORMAL@/restart_pending_miter.sv
