@@ -227,7 +227,19 @@ first sample is interpolated from words not yet written. That breaks the
 Bohol-HBF interface, Returned samples and the delay line (an output sample
 is produced only after its window has been stored). The check was run by
 hand on a copy of the miter and is not part of ``formal/run_proofs.py``.
-The RTL was not changed.
+
+We then saw it at the lane port, in a run by hand on a copy of the
+testbench with one added scenario. Lane 1 is held in reset over the first
+release of a 1024-sample symbol, with ``RELEASE_LATENCY`` 1, and leaves it
+before the next symbol start. Partition 1 gets ``DELAY`` 0.5 with a commit,
+modulator 1 pauses for 60 cycles right after the next ``mod1_smp_first``
+sample, and the strobe is timed so that the release comes 9 cycles after
+that sample was taken. Lane 1's first sample after the restart was
+I 14434 Q 10852, where the specification gives I 11736 Q -2280, and the run
+ended in BENCH FAIL. The same scenario without the pause passed, with lane 1
+restarting on that release's symbol. The scenario is not in
+``tb/bohol_hbf_tb.sv``, because it fails on the current RTL. The RTL was not
+changed.
 
 Seen to fail
 ------------
@@ -303,9 +315,9 @@ Open items
 
 * A lane restart that begins in the cycle after the read side decided an
   issue for the previous symbol sends the new symbol's first sample without
-  the stored-window check. The bounded check above shows it at the read
-  side. It has not been seen at the lane port, and no bench run reaches
-  it.
+  the stored-window check, and a lane can restart with a wrong first sample
+  (bounded check and hand run above). This is a design fault, not a mutant.
+  No run of the testbench reaches it.
 * ``bank1_write`` leaves out lane restarts and the zero rule, and core
   resets after start-up.
 * The queue's no-overflow assertion, on which the sample channel of
