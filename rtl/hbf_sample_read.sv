@@ -87,6 +87,9 @@ module hbf_sample_read #(
   assign mark_take = begin_symbol;
 
   // Issue conditions, one cycle ahead
+  // A restart begins while the read side is busy, so it can meet an issue
+  // decided for the symbol it leaves. That issue is dropped, since it would
+  // go out with the new symbol's index and delay unchecked against stored.
   logic        evaluate;
   logic        at_mark;
   logic        have_sample;
@@ -159,7 +162,7 @@ module hbf_sample_read #(
       dly_sat_event <= 1'b0;
       no_start_event <= 1'b0;
     end else begin
-      issue <= evaluate & ~at_mark & have_sample & stored_ok & credit_ok;
+      issue <= evaluate & ~begin_symbol & ~at_mark & have_sample & stored_ok & credit_ok;
       dly_sat_event <= issue & saturation_pending;
       no_start_event <= ~busy & start & ~mark_valid;
 

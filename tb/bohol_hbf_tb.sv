@@ -467,6 +467,8 @@ module bohol_hbf_tb;
   int sample_length [LANES];
   int sample_mode;
   bit smp_enable [LANES];
+  // A modulator stops after the first sample of this symbol
+  int pause_symbol [LANES] = '{-1, -1, -1, -1};
   bit smp_gaps;
   bit smp_waiting [LANES];
   int smp_symbol [LANES];
@@ -523,6 +525,8 @@ module bohol_hbf_tb;
   function automatic void smp_accept(int lane);
     logic first;
     first = smp_position[lane] == 0;
+    if (first && smp_symbol[lane] == pause_symbol[lane])
+      smp_enable[lane] = 0;
     if (first && !smp_keep[lane] && core_live()) begin
       smp_keep[lane] = 1;
       first_kept_symbol[lane] = smp_symbol[lane];
@@ -2048,6 +2052,48 @@ module bohol_hbf_tb;
     check_top_status();
   endtask
 
+  // A release that restarts a lane can meet an issue that the read side has
+  // just decided for the symbol it leaves. Lane 1 leaves its reset during a
+  // long symbol, its modulator stops after the first sample of the next one,
+  // and the release comes while the line holds only that sample, so the
+  // restarted symbol's first window is not yet stored.
+  task automatic test_restart_after_issue();
+    int lengths [$];
+    int base;
+    int first_symbol;
+    longint checked_before;
+    lengths = '{1024, 64, 64, 64, 64, 64};
+    set_sample_plan(lengths, 64);
+    smp_paced = 0;
+    bring_up();
+    base = releases;
+    first_symbol = smp_symbol[1];
+    checked_before = lane_checked[1];
+    reg_write(ADDR_LATENCY, 32'd1);
+    dfe_rst_n[1] = 0;
+    lane_resets[1]++;
+    lane_restart(1, 3.0 * DFE_PERIOD);
+    strobe_queue.push_back(cycle + 20);
+    wait_releases(base + 1);
+    reg_write(lane_address(1, OFFSET_DELAY), 32'h00008000);
+    commit();
+    dfe_rst_n[1] = 1;
+    pause_symbol[1] = first_symbol + 1;
+    while (smp_symbol[1] < first_symbol + 1)
+      @(posedge core_clk);
+    strobe_queue.push_back(cycle + 4);
+    wait_releases(base + 2);
+    wait_cycles(60);
+    pause_symbol[1] = -1;
+    smp_enable[1] = 1;
+    strobe_queue.push_back(cycle + 2500);
+    wait_releases(base + 3);
+    wait_cycles(800);
+    $display("restart after an issue: lane 1 checked %0d samples", lane_checked[1] - checked_before);
+    if (lane_checked[1] == checked_before)
+      fail("restart after an issue: lane 1 sent no checked sample");
+  endtask
+
   task automatic test_reg_reset();
     int lengths [$];
     logic [31:0] data;
@@ -2736,6 +2782,7 @@ module bohol_hbf_tb;
         reset_for_scenario("lane reset align");
         test_lane_reset_align();
       end
+      "restart_issue": test_restart_after_issue();
       "reg_reset": begin
         test_reg_reset();
         reset_for_scenario("read reset");
