@@ -74,7 +74,6 @@
       "+test=full_scale",
       "+test=core_reset",
       "+test=dfe_reset",
-      "+test=restart_issue",
       "+test=reg_reset",
       "+test=symbol_length",
       "+test=vectors",

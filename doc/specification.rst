@@ -696,7 +696,7 @@ interpolator's taps were changed to meet the estimate.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit aa61cc7, the last change to
+The RTL of both levels is frozen at commit a7ffed3, the last change to
 ``rtl/``. From here an RTL change needs a reason from a report, a review or a
 failing test, and the change and its reason are recorded in ``runs/``. The
 outlines are fixed with it. ``flow/scripts/floorplan.py`` derives them from

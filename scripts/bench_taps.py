@@ -21,7 +21,7 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-DEFAULT_TESTS = ["dfe_reset", "restart_issue", "core_reset", "reg_reset", "vectors", "delay_range"]
+DEFAULT_TESTS = ["dfe_reset", "core_reset", "reg_reset", "vectors", "delay_range"]
 TAPS_LINE = re.compile(r"parameter\s+int\s+TAPS\s*=\s*4\b")
 
 

@@ -2089,6 +2089,7 @@ module bohol_hbf_tb;
     strobe_queue.push_back(cycle + 2500);
     wait_releases(base + 3);
     wait_cycles(800);
+    @(negedge core_clk);
     $display("restart after an issue: lane 1 checked %0d samples", lane_checked[1] - checked_before);
     if (lane_checked[1] == checked_before)
       fail("restart after an issue: lane 1 sent no checked sample");
@@ -2778,11 +2779,12 @@ module bohol_hbf_tb;
         test_stale_line();
       end
       "dfe_reset": begin
+        test_restart_after_issue();
+        reset_for_scenario("lane reset");
         test_dfe_reset();
         reset_for_scenario("lane reset align");
         test_lane_reset_align();
       end
-      "restart_issue": test_restart_after_issue();
       "reg_reset": begin
         test_reg_reset();
         reset_for_scenario("read reset");
