@@ -6,7 +6,7 @@ worked concrete cases through the plan and kept only faults it could show.
 DR-1 to DR-13 come from that review, DR-14 to DR-19 from a second review
 of the revised plan, DR-20 to DR-31 from a review of the signed-off
 levels for hand-off, DR-32 to DR-35 from a clean rebuild of release
-1.0, and DR-36 to DR-41 from faults found in the release candidate of
+1.0, and DR-36 to DR-43 from faults found in the release candidate of
 1.0.1 and in its builds. Every fix is part of the specification.
 
 Testbench runs are named by their plusargs. They are all in
@@ -411,6 +411,24 @@ is marked so.
      - serious
      - The top's tree repair sets its clock gates to ICGx2 SLVT.
      - checks-bohol_hbf and checks-flat on the release builds
+   * - DR-42
+     - A lane restart that began in the cycle after the read side had
+       decided an issue for the symbol it left sent that issue with the
+       new symbol's index and delay, unchecked against the stored count,
+       so the lane could restart with a sample interpolated from words
+       not yet written.
+     - serious
+     - A symbol begin drops the issue decided in the same cycle.
+     - ``+test=dfe_reset`` (its opening restart after an issue), and
+       ``bank1_write``'s counterexample (runs/mutants.rst)
+   * - DR-43
+     - The flow's Vt recovery timed the nets of swapped cells without
+       their wire parasitics, saw a false loss on a capture clock leaf
+       and stopped the partition's global route.
+     - minor
+     - Parasitics are estimated again after each batch of swaps.
+     - the partition's global route on the release build
+       (runs/rtl-1.0.1.rst)
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

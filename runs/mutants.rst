@@ -1,14 +1,16 @@
 Surviving mutants and their equivalence proofs
 ==============================================
 
-Sign-off's mutant check leaves seven survivors on the current RTL and
-testbench, three at the partition level and four at the top. We proved each
-of them equivalent to the original under the legal inputs, less the cases
+Sign-off's mutant check leaves six survivors on the RTL of a7ffed3 and the
+testbench of f9e3a4b, three at the partition level (0, 10, 91) and three at
+the top (13, 25, 113). Top 96, a survivor on the RTL of aa61cc7, is set
+aside by the check on a7ffed3, and its proof stays. We proved each of them
+equivalent to the original under the legal inputs, less the cases
 that the proofs of top 13 and top 113 leave out (see below), on a miter of
 a copy of the module and a mutated copy, by k-induction in SymbiYosys
 (``smtbmc`` with Yices). ``formal/run_proofs.py`` makes the mutated copies
 outside the sources, runs the proofs with a time limit and prints PROVED,
-FAILED or UNDECIDED for each. The testbench is unchanged.
+FAILED or UNDECIDED for each.
 
 The draw changed with the lane restart RTL. Survivors 10 at the partition
 level and 25 and 96 at the top are new. The partition's mutant 29 of the
@@ -307,17 +309,17 @@ Every bench run passed, in 5.1 s of simulation for the partition's twelve
 runs and 4.9 s for the top's (sign-off's figure). An earlier run of the top
 on the same sources, at ``-j 4``, gave the same verdict for every mutant.
 
-No bench run was added, and the testbench did not change, so
-``scripts/bench_taps.py`` was not run again.
+On a7ffed3 with the bench of f9e3a4b the same runs (``-j 2``) gave
+93.3% of all and 95% of the control mutants at both levels, with the
+survivors above, and every check passed. ``python3 formal/run_proofs.py``
+gave 8 of 8 PROVED on that RTL.
 
 Open items
 ----------
 
-* A lane restart that begins in the cycle after the read side decided an
-  issue for the previous symbol sends the new symbol's first sample without
-  the stored-window check, and a lane can restart with a wrong first sample
-  (bounded check and hand run above). This is a design fault, not a mutant.
-  No run of the testbench reaches it.
+* The lane restart fault above is fixed in a7ffed3, and ``+test=dfe_reset``
+  opens with the scenario of the hand run (runs/rtl-1.0.1.rst). The
+  bounded check was not run again on a7ffed3.
 * ``bank1_write`` leaves out lane restarts and the zero rule, and core
   resets after start-up.
 * The queue's no-overflow assertion, on which the sample channel of

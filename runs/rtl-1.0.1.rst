@@ -2,10 +2,11 @@ RTL repairs after the 1.0.1 candidate
 =====================================
 
 Three faults were found in the RTL of the candidate at e17dcfa. The
-repairs are in aa61cc7, and the testbench runs that show them are in
-010fc8c. The runs below compare the bench of 010fc8c on the RTL of e17dcfa
-(old) and of aa61cc7 (new), with ``scripts/bench_taps.py`` building it in
-Verilator for each TAPS.
+repairs are in aa61cc7, with one more fix to the lane restart in a7ffed3,
+and the testbench runs that show them are in 010fc8c and f9e3a4b. The
+table below compares the bench of 010fc8c on the RTL of e17dcfa (old) and
+of aa61cc7 (new), with ``scripts/bench_taps.py`` building it in Verilator
+for each TAPS.
 
 Lane restart after a lane reset
 -------------------------------
@@ -25,6 +26,29 @@ sample leaves the output queue). ``+test=dfe_reset`` resets single lanes
 at 0.9 of a symbol after a release and 2 ns after a release, and requires
 every lane to start each later symbol within two lane periods of the lanes
 never reset, with its modulator held off no more than theirs.
+
+Restart after a decided issue
+-----------------------------
+
+The restart itself had a fault, found after aa61cc7. The read side
+decides each issue one cycle ahead, and a restart begins while it is
+busy, so a restart could meet an issue decided for the symbol it left.
+That issue went out with the new symbol's read index and delay, without
+the check that its window is stored. The ``bank1_write`` proof, with the
+read side's restart ports connected, failed in induction on this trace,
+and a bounded check from reset under legal inputs reached it in cycle 92
+(runs/mutants.rst). a7ffed3 drops the issue decided in the cycle of a
+symbol begin.
+
+The ``dfe_reset`` run now opens with that case: lane 1 is held in reset
+over the first release of a 1,024-sample symbol with ``RELEASE_LATENCY``
+1, its modulator stops after the first sample of the next symbol, and the
+release comes while only that sample is stored. On the read side of
+aa61cc7 the run fails with 128 errors, the first of them::
+
+    ERROR 2647.594 ns: lane 1 symbol 0 output 0: got I 14434 Q 10852, expected I 2553 Q 918
+
+On a7ffed3 all 12 runs pass.
 
 Stale delay-line taps after a core reset
 ----------------------------------------
@@ -104,11 +128,16 @@ same bench, script and (for the assertion row) ``hbf_csr_port``::
      - FAIL, FAIL, PASS at the ports
      - PASS, PASS, PASS
 
-On the new RTL ``scripts/bench_taps.py`` passed 25 of 25 runs
+On aa61cc7 ``scripts/bench_taps.py`` passed 25 of 25 runs
 (``dfe_reset``, ``core_reset``, ``reg_reset``, ``vectors`` and
-``delay_range`` at TAPS 4 to 8). The lane spread at TAPS 6 to 8 (2.6 to
-2.9 ns) is within two lane periods (4.07 ns). The 12 runs of the bench at
-TAPS 4 pass in sign-off's ``bench`` check at both levels.
+``delay_range`` at TAPS 4 to 8), and so it did on a7ffed3 with the bench of
+f9e3a4b, whose ``dfe_reset`` opens with the restart after an issue. There
+the lane spread was 1.5 to 1.7 ns at every TAPS, within two lane periods
+(4.07 ns), the first lane sample came 55.5 to 66.5 ns after a release, a
+reset lane's modulator had no more samples due than the others (1 at
+TAPS 4 to 6, 2 at 7, 4 at 8), and lane 0 sent no nonzero sample after the
+core reset. The 12 runs at TAPS 4 pass in sign-off's ``bench`` check at
+both levels.
 
 Flow changes in the same commit
 -------------------------------
