@@ -317,7 +317,7 @@ signoff-hbf_subarray: $(BUILD)/hbf_subarray/stamps/views.done
 
 # Top from the clock tree to GDS, on the routed partition's views
 
-top_cts_inputs = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair_bohol_hbf.tcl \
+top_cts_inputs = flow/scripts/cts_prepare.tcl flow/scripts/cts_prepare_bohol_hbf.tcl flow/scripts/cts_repair_bohol_hbf.tcl \
   constraints/bohol_hbf.sdc flow/skew_schedule.csv
 $(eval $(call stage_hash,bohol_hbf,cts,$(top_cts_inputs),Clock tree))
 $(eval $(call stage_hash,bohol_hbf,route,flow/scripts/route_prepare.tcl flow/scripts/route_prepare_bohol_hbf.tcl flow/scripts/slew_repair.tcl,Routing))

@@ -102,7 +102,7 @@ export HOLD_SLACK_MARGIN = 15
 # arrival, hangs the weight SRAMs on it at their scheduled offset, and reads
 # the SDC again with the tree built before repair.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL   = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export PRE_CTS_TCL   = $(FLOW_SCRIPTS)/cts_prepare_bohol_hbf.tcl
 export POST_CTS_TCL  = $(FLOW_SCRIPTS)/cts_repair_bohol_hbf.tcl
 # The routed partition's mean register arrival from its clock pin at the
 # slow corner (flow/scripts/write_arrival.tcl), which the register tree is

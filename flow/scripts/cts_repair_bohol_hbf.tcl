@@ -109,22 +109,6 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock gates
-# Synthesis gives every gate the ICGx1 RVT cell. At the top each one drives
-# a branch from the tree's leaf level, and the register bus's access gate put
-# its registers 70 ps after the mean (92.9 ps of delay, 91.5 ps of slew at
-# SS, run top-rc3). An SLVT x2 gate takes about a third of that delay.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
-set gate_count 0
-foreach inst [$block getInsts] {
-  if { [string match ICG*_ASAP7_75t_* [[$inst getMaster] getName]] } {
-    $inst swapMaster $gate_master
-    incr gate_count
-  }
-}
-utl::info FLW 967 "cts_repair: $gate_count clock gates set to [$gate_master getName]"
-estimate_parasitics -placement
-
 # Partition spine
 # For each pair of partitions, a buffer beside the port drives a buffer
 # above the pair, which drives a buffer beside each partition's pin. Long
