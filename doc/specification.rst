@@ -696,23 +696,33 @@ interpolator's taps were changed to meet the estimate.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit a7ffed3, the last change to
-``rtl/``. From here an RTL change needs a reason from a report, a review or a
-failing test, and the change and its reason are recorded in ``runs/``. The
-outlines are fixed with it. ``flow/scripts/floorplan.py`` derives them from
-the synthesized netlist, with every flop counted at its scan size:
+The RTL of both levels was frozen at commit be59723. From there an RTL
+change needs a reason from a report, a review or a failing test, and the
+change and its reason are recorded in ``runs/``. The repairs of aa61cc7 and
+a7ffed3 are such changes (runs/rtl-1.0.1.rst), and a7ffed3 is the last
+change to ``rtl/``. The outlines were fixed at the freeze.
+``flow/scripts/floorplan.py`` derives them from the synthesized netlist,
+with every flop counted at its scan size:
 
 .. table:: Outlines at RTL freeze
 
    =========  ============================================================  ==================  ==================
    level      derivation                                                    core (um)           die (um)
    =========  ============================================================  ==================  ==================
-   partition  4,703 um2 of cells and 562 um2 of register files at 54%,       120.96 x 80.46      123.12 x 82.62
+   partition  4,661 um2 of cells and 562 um2 of register files at 54%,       120.96 x 79.92      123.12 x 82.08
               3:2, on the row and track grid
    top        four partitions, three 10 um channels and two side            540.00 x 176.04     542.16 x 178.20
               margins across, a 15 um south strip, the partition row
               and a 73 um top region up
    =========  ============================================================  ==================  ==================
+
+The repairs grew the partition's cells to 4,703 um2, and
+``floorplan.py`` derived a die of 123.12 x 82.62 um from them, two rows
+taller and 66 um2 over the frozen outline's 10,106 um2. Run hs-rc7 was
+built on that outline, so sign-off's goals check fails on it
+(signoff/pending). The top's outline is unchanged, since its height has
+room for the taller partition row. The floorplan must hold the frozen
+outline, at about 54.5% utilization.
 
 The die is 3.04:1.
 
