@@ -1,6 +1,28 @@
 Bohol-HBF release notes
 =======================
 
+Not released: the RTL repairs
+-----------------------------
+
+The views committed at fb18943 and c5a4a43 are of one clean build of the
+RTL of a7ffed3 (runs hs-rc7 and top-rc7, runs/rc7.rst). They are not a
+release, because the partition misses its frozen outline (10,172 against
+10,106 um2) and its own clock skew check (93.9 against 80 ps). Changes
+since the 1.0.1 candidate:
+
+* A lane reset restarts its lane at the same distance from the release as
+  the lanes never reset, whenever it falls (Bohol-HBF interface, Resets
+  and DFE lanes).
+* Delay-line taps before the first sample stored since a core reset read
+  as zero until the line has wrapped (Bohol-HBF interface, Returned
+  samples and the delay line).
+* A register read that a core reset interrupts after the acknowledge is
+  acknowledged again with the held data, not served again.
+* The top's static crossing names the 28 constant read-data bits, and
+  ``scan_en`` is stated as untimed at sign-off, with the tester's hold
+  around capture (Bohol-HBF integration notes, Scan).
+* The top's clock gates are ICGx2 SLVT, set before the tree is built.
+
 Release 1.0.1
 -------------
 

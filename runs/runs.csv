@@ -49,3 +49,7 @@ hs-rc4,hbf_subarray,GDS and sign-off,2.1,0,9.0,0,0,5052,39106,27.0,release 1.0.1
 top-rc4,bohol_hbf,GDS and sign-off,21.3,0,12.4,0,0,749,5272,22.2,release 1.0.1 second build; every stage output and view equal to top-rc3's; SIGNOFF PASS 31 with --release at 03915b1
 hs-rc5,hbf_subarray,global route (stopped),-27.0,,,,,,,,first build of the new RTL; vt_recover stopped the stage with WNS -25.1 to -27.0 ps; see runs/rtl-1.0.1.rst
 hs-rc6,hbf_subarray,global route (stopped),-27.0,,,,,,,,clean build of bdd3848; vt_recover stopped the stage again with the same figures; cause: swapMaster leaves the swapped cells' nets without wire parasitics (fixed in ef7507d); see runs/rtl-1.0.1.rst
+hs-rc6,hbf_subarray,GDS,16.9,0,8.8,0,,,,,hs-rc6 continued at ef7507d from global route (vt_recover fix); its sign-off was stopped for hs-rc7; used under the probe top-p6
+top-p6,bohol_hbf,GDS and sign-off (probe),,,,,,695,,,probe of the top's clock gates on hs-rc6 at 4 and 6 threads: gates set after the tree gave core_clk skew 105.4 ps; set before it (ad81f33) 90.6 ps; sign-off failed only rebuilt, levels and record; see runs/rc7.rst
+hs-rc7,hbf_subarray,GDS and sign-off,9.3,0,8.6,0,0,5094,39364,27.0,clean build of f9e3a4b (RTL a7ffed3); --release at fb18943 SIGNOFF FAIL on goals only (die 10172 um2 over 10106); checks FAIL: core_clk skew 93.9 ps over 80; see runs/rc7.rst
+top-rc7,bohol_hbf,GDS and sign-off,43.2,0,5.9,0,0,702,,20.0,top of the same build with ad81f33's clock-tree stage; own core_clk skew 71.9 ps (was 117.5); see runs/rc7.rst
