@@ -51,9 +51,8 @@ against 100), and the north inputs use 511.9 ps of their 500 ps budget
 (`cfg_wdata[5]`, `u_subarray0`; 522.1 ps on the candidate). Every other
 check of both levels passes.
 
-With the goals miss now a row of signoff/pending, sign-off would report the
-partition OPEN rather than FAIL; it was not run again after that row was
-added. The tables of the integration notes are still those of hs-rc3 and
+The goals miss is now a row of signoff/pending, and sign-off has not run
+again since that row was added. The tables of the integration notes are still those of hs-rc3 and
 top-rc3 and were not regenerated from this build.
 
 Release 1.0.1 is not cut, and 1.0 (commit 6a1e42d, no tag) is the last
