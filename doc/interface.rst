@@ -230,7 +230,7 @@ Fronthaul RE stream
 pair, so the port takes at most one pair every two cycles, and a source
 that always offers gets one pair every two cycles while no modulator holds
 the block off. After a stall has drained, the port leaves 3 cycles between
-two accepts once, and then returns to that rate.
+two accepts at most once, and then returns to that rate.
 
 The top counts pairs from ``fh_first``. A symbol has 3168 pairs in
 ascending subcarrier order, so pair ``i`` of a symbol belongs to two-PRB

@@ -58,7 +58,7 @@ sends it to its modulator.
 
 A pair therefore reaches ``modN_re_valid`` 8 cycles after acceptance when
 the modulators are ready, or 2 cycles after the previous pair if that is
-later, and two cycles of the 10-cycle bound stay unused.
+later, within the 10-cycle bound.
 
 The output register is the head of an 8-entry elastic buffer, so the buffer
 adds no latency while it is empty. Flow control between the levels works as
