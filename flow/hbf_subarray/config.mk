@@ -72,6 +72,11 @@ export POST_CTS_TCL  = $(FLOW_SCRIPTS)/cts_repair.tcl
 export LEVEL_SDC     = $(SDC_FILE)
 export SKEW_SCHEDULE = $(PROJECT_ROOT)/flow/skew_schedule.csv
 export CTS_BUF_LIST  = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Groups of sinks whose earliest arrival at SS, estimated after the tree,
+# is more than the window before the latest sink get delay buffers ahead of
+# their clock gate or leaf buffer (cts_repair.tcl). The limit is 80 ps routed.
+export CTS_BALANCE_WINDOW = 45
+export CTS_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_prepare.tcl

@@ -66,6 +66,7 @@ proc ::vt_swap { inst suffix } {
 
 # Logic cells and the SLVT ones among them
 set cells 0
+set kept_slvt 0
 set slvt {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -73,11 +74,19 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  # The clock tree's cells stay as cts_repair.tcl left them, and its SLVT
+  # ones count against the share
+  if { [$inst isDoNotTouch] } {
+    if { [string match *_ASAP7_75t_SL [$master getName]] } {
+      incr kept_slvt
+    }
+    continue
+  }
   if { [string match *_ASAP7_75t_SL [$master getName]] } {
     lappend slvt $inst
   }
 }
-set allowed [expr { int($cells * $target_pct / 100.0) }]
+set allowed [expr { int($cells * $target_pct / 100.0) - $kept_slvt }]
 set start_wns [vt_wns]
 utl::info FLW 940 [format "vt_recover: %d SLVT of %d cells (%.1f%%), %d allowed, WNS %.1f ps" \
   [llength $slvt] $cells [expr { 100.0 * [llength $slvt] / $cells }] $allowed $start_wns]
