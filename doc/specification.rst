@@ -332,6 +332,18 @@ tree must match the schedule within 15 ps. No offset is placed on a register
 of a port path, because port budgets count from the mean clock arrival at the
 port registers (Bohol-HBF integration notes, Port budgets).
 
+The partition's tree is the builder's, with two steps after it
+(flow/scripts/cts_repair.tcl). The builder puts the 59 clock gates on a
+tree of their own and balances it against the register tree from its own
+estimate of each gated branch, which missed by up to 85 ps at SS. So the
+sinks are grouped by the clock gate above them, or else by their leaf
+buffer, and each group whose earliest sink is more than 45 ps
+(``CTS_BALANCE_WINDOW``) before the latest sink gets a BUFx2 delay buffer
+ahead of its gate or leaf buffer, one more a round, as long as its own
+latest sink stays 15 ps inside the latest. The cells of the finished tree
+are then marked do-not-touch, so that no later repair or Vt recovery
+changes a buffer's size or flavour.
+
 The top's tree is built in steps (flow/scripts/cts_prepare.tcl and
 cts_repair_bohol_hbf.tcl). The tree builder clocks the top's own registers
 alone, with every macro clock pin taken off the net. A buffered spine then
@@ -700,14 +712,17 @@ The RTL of both levels was frozen at commit be59723. From there an RTL
 change needs a reason from a report, a review or a failing test, and the
 change and its reason are recorded in ``runs/``. The repairs of aa61cc7 and
 a7ffed3 are such changes (runs/rtl-1.0.1.rst), and a7ffed3 is the last
-change to ``rtl/``. The outlines were fixed at the freeze.
-``flow/scripts/floorplan.py`` derives them from the synthesized netlist,
-with every flop counted at its scan size:
+change to ``rtl/``. The outlines were fixed at the freeze, and
+``flow/scripts/floorplan.py`` holds them as given: it writes the frozen
+core and die of each level and stops if the netlist would fill more than
+57% of the partition's core, or of the band under the top's SRAMs. The
+table gives the outlines and how they were derived at the freeze, with
+every flop counted at its scan size:
 
 .. table:: Outlines at RTL freeze
 
    =========  ============================================================  ==================  ==================
-   level      derivation                                                    core (um)           die (um)
+   level      derivation at the freeze                                      core (um)           die (um)
    =========  ============================================================  ==================  ==================
    partition  4,661 um2 of cells and 562 um2 of register files at 54%,       120.96 x 79.92      123.12 x 82.08
               3:2, on the row and track grid
@@ -715,14 +730,6 @@ with every flop counted at its scan size:
               margins across, a 15 um south strip, the partition row
               and a 73 um top region up
    =========  ============================================================  ==================  ==================
-
-The repairs grew the partition's cells to 4,703 um2, and
-``floorplan.py`` derived a die of 123.12 x 82.62 um from them, two rows
-taller and 66 um2 over the frozen outline's 10,106 um2. Run hs-rc7 was
-built on that outline, so sign-off's goals check fails on it
-(signoff/pending). The top's outline is unchanged, since its height has
-room for the taller partition row. The floorplan must hold the frozen
-outline, at about 54.5% utilization.
 
 The die is 3.04:1.
 

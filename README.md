@@ -80,6 +80,7 @@ run.
 | outline | partition 10,106 um2, top 96,613 um2 (RTL freeze) | **partition 10,172 um2, fails**; top 96,613 um2 | sign-off goals |
 | setup WNS, func, SS | met | partition +9.3 ps, top +43.2 ps | sign-off slack |
 | hold WNS, FF | met | partition +8.6 ps, top +5.9 ps | same |
+| `scan_en` | not timed at sign-off (Bohol-HBF integration notes, Scan) | not timed: both sign-off modes hold it by case analysis, so the setup and hold rows do not cover it; the flow alone bounds it to one core cycle at SS, and the tester holds it steady for two shift cycles (10 ns) before the first capture edge and after the last | flow SDC |
 | guard bands | setup and hold 10 ps (specification, Guard bands) | partition setup +9.3 and hold +8.6 ps, top hold +5.9 ps, short of them where the ECO had no faster or slower flavour left | same |
 | skew in a partition / across the hierarchy | 80 / 100 ps | **partition 93.9 ps, fails**; top's own registers 71.9 ps; **flat 119.6 ps, fails** (the partition's) | checks-hbf_subarray, checks-bohol_hbf |
 | flat against hierarchical | agree; partition budgets hold | timing met in both modes at SS, TT and FF (+12.6 ps setup, +9.2 ps hold); **north inputs use 511.9 ps of 500, fails**; modulator inputs 513.4 of 520, north outputs 570.0 of 620, lane outputs 1040.4 of 1100, scan inputs 496.4 of 540 | checks-flat |
