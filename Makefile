@@ -53,7 +53,8 @@ TOP_VIEW_FILES := $(TOP_VIEWS_DIR)/hbf_subarray.lef $(addprefix $(TOP_FLOW_VIEWS
 synth_inputs = designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc \
   flow/scripts/synth.tcl $(if $(filter bohol_hbf,$(1)),$(TOP_VIEW_FILES))
 floorplan_inputs = flow/scripts/floorplan.py flow/scripts/scan_swap.tcl flow/scripts/pdn_$(1).tcl
-place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/place_repair.tcl
+place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/place_repair.tcl \
+  $(if $(filter bohol_hbf,$(1)),flow/scripts/place_bohol_hbf.tcl)
 
 .PHONY: FORCE
 FORCE:

@@ -266,6 +266,14 @@ partition sees only ``core_clk`` and ``dfe_clk``. Each crossing has
 ``set_max_delay -ignore_clock_latency`` of at most 1 ns and
 ``set_false_path -hold``.
 
+The bus's last registers broadcast write data and address to the
+``cfg_*`` pins of all four partitions. After global placement the flow
+moves them, with the inverters and buffers behind them, to a block of rows
+just north of the partition row, centred on the mean of the partitions'
+``cfg_*`` pins (flow/scripts/place_bohol_hbf.tcl), so that no partition
+lies more than about 200 um from them. Left beside the register port, they
+reached ``u_subarray0`` over about 400 um.
+
 Clock tree and scheduled skew
 -----------------------------
 

@@ -84,7 +84,7 @@ export SCAN_CHAIN_FILE = $(LEVEL_BUILD)/scan/chains.json
 # limit in run top-c2, the worst 118 ps over. Repair keeps 30% in hand.
 export SLEW_MARGIN = 30
 export CAP_MARGIN  = 20
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_bohol_hbf.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 export IO_PLACER_H = M4
