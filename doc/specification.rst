@@ -348,9 +348,11 @@ sinks are grouped by the clock gate above them, or else by their leaf
 buffer, and each group whose earliest sink is more than 45 ps
 (``CTS_BALANCE_WINDOW``) before the latest sink gets a BUFx2 delay buffer
 ahead of its gate or leaf buffer, one more a round, as long as its own
-latest sink stays 15 ps inside the latest. The cells of the finished tree
-are then marked do-not-touch, so that no later repair or Vt recovery
-changes a buffer's size or flavour.
+latest sink stays 15 ps inside the latest. The buffers and inverters of
+the finished tree are then marked do-not-touch, so that no later repair or
+Vt recovery changes their size or flavour. The clock gates stay free, since
+repair buffers their enables, and every gate master is on the don't-use
+list, so no repair resizes them either.
 
 The top's tree is built in steps (flow/scripts/cts_prepare.tcl and
 cts_repair_bohol_hbf.tcl). The tree builder clocks the top's own registers

@@ -304,12 +304,17 @@ global_connect
 # as they are (vt_recover.tcl and the ECO too). In run hs-rc7 the global
 # route's repair swapped two buffers near the root and one leaf buffer to
 # SLVT, which moved half of the tree 7 ps earlier.
+# Clock gates stay free, since repair buffers their enables, and every
+# other gate master is a don't-use cell, so no repair resizes them.
 lassign [clock_network [all_clocks]] sinks cells
+set clock_cells 0
 foreach inst $cells {
-  $inst setDoNotTouch 1
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+    incr clock_cells
+  }
 }
-set clock_cells [llength $cells]
-utl::info FLW 970 "cts_repair: $balance_count delay buffers on early groups, $clock_cells clock cells kept as they are"
+utl::info FLW 970 "cts_repair: $balance_count delay buffers on early groups, $clock_cells clock buffers and inverters kept as they are"
 
 # Setup and hold repair
 estimate_parasitics -placement
