@@ -18,16 +18,16 @@ bohol_hbf,wire_length_um,178685
 hbf_subarray,bench_cycles,40690
 hbf_subarray,bench_lane_msps,491.52
 hbf_subarray,bench_re_interval_cycles,2
-hbf_subarray,cell_area_um2,5093.68
-hbf_subarray,core_area_um2,9732.44
-hbf_subarray,die_area_um2,10172.2
+hbf_subarray,cell_area_um2,5032.65
+hbf_subarray,core_area_um2,9667.12
+hbf_subarray,die_area_um2,10105.7
 hbf_subarray,excepted_endpoints,213
 hbf_subarray,exceptions,9
-hbf_subarray,hold_slack_ns,0.008621
+hbf_subarray,hold_slack_ns,0.006232
 hbf_subarray,max_delays_ns,1
 hbf_subarray,period_ns,1
-hbf_subarray,power_mw,35.2708
-hbf_subarray,setup_slack_ns,0.009319
+hbf_subarray,power_mw,35.0829
+hbf_subarray,setup_slack_ns,0.011349
 hbf_subarray,synth_cells,34817
 hbf_subarray,timed_endpoints,15435
-hbf_subarray,wire_length_um,138325
+hbf_subarray,wire_length_um,137255
