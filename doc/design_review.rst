@@ -6,7 +6,7 @@ worked concrete cases through the plan and kept only faults it could show.
 DR-1 to DR-13 come from that review, DR-14 to DR-19 from a second review
 of the revised plan, DR-20 to DR-31 from a review of the signed-off
 levels for hand-off, DR-32 to DR-35 from a clean rebuild of release
-1.0, and DR-36 to DR-43 from faults found in the release candidate of
+1.0, and DR-36 to DR-46 from faults found in the release candidate of
 1.0.1 and in its builds. Every fix is part of the specification.
 
 Testbench runs are named by their plusargs. They are all in
@@ -429,6 +429,39 @@ is marked so.
      - Parasitics are estimated again after each batch of swaps.
      - the partition's global route on the release build
        (runs/rtl-1.0.1.rst)
+   * - DR-44
+     - The floorplan derived the partition's outline from each netlist,
+       so the repairs' 42 um2 of cells made the die two rows taller than
+       the outline fixed at RTL freeze (10,172 um2 against 10,106).
+     - serious
+     - ``floorplan.py`` holds the frozen outlines of both levels and
+       stops if the netlist fills more than 57% of the partition's core.
+     - sign-off goals of the partition on run hs-rc8
+   * - DR-45
+     - The tree builder balanced the partition's 59 clock gates against
+       its register tree from its own estimate of each gated branch and
+       missed by up to 85 ps at SS; the global route's repair then swapped
+       three tree buffers to SLVT. The partition's skew was 93.9 ps
+       against 80, and 119.6 ps across the hierarchy against 100.
+     - serious
+     - After the tree, groups of sinks under one gate or leaf that are
+       more than 45 ps early get delay buffers ahead of their gate or
+       leaf, and the tree's buffers and inverters are marked
+       do-not-touch for the later repairs.
+     - checks-hbf_subarray and checks-flat on runs hs-rc8 and top-rc8
+   * - DR-46
+     - The register bus's registers that broadcast write data and
+       address to the four partitions sat beside the register port at
+       the east edge, over 400 um from ``u_subarray0``, whose north
+       inputs then used 511.9 ps of their 500 ps budget in the flat run.
+       The top's flow saw the path 27.7 ps short of the budget view and
+       did not mend it, and its ECO times the sign-off views, which
+       carry no budget.
+     - serious
+     - After global placement the flow moves those registers, with the
+       inverters and buffers behind them, to rows above the middle of
+       the partition row.
+     - checks-flat (correlation) on runs hs-rc8 and top-rc8
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.
