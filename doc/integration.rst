@@ -294,11 +294,12 @@ its slang front end, Verilator and Icarus Verilog.
 Open items
 ----------
 
-Both levels of the candidate pass sign-off (runs hs-rc4 and top-rc4,
-SIGNOFF PASS with ``--release``), and signoff/pending has two rows of our
-own checks: the top's own register skew (117.5 ps against 100) and the
-north inputs' budget in the flat run (522.1 ps of 500). Those come from
-the register bus's access clock, and the chip should not take these views
-until they close. These limits stay open as well:
+The views are those of runs hs-rc8 and top-rc8 (runs/rc8.rst). The top's
+own register skew and the north inputs' budget are within their limits
+there (90.2 ps against 100, 463.3 ps of 500), and signoff/pending has one
+row of our own checks: the weight SRAM ``u_sram1`` is clocked 41.7 ps
+before the top's register mean against the scheduled 60 ps (36.6 ps in
+the flat run), outside the 15 ps match. Sign-off's setup and hold pass at
+its pins. These limits stay open as well:
 
 #. Insertion delay at TT is not measured by our checks.

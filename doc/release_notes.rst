@@ -4,11 +4,12 @@ Bohol-HBF release notes
 Not released: the RTL repairs
 -----------------------------
 
-The views committed at fb18943 and c5a4a43 are of one clean build of the
-RTL of a7ffed3 (runs hs-rc7 and top-rc7, runs/rc7.rst). They are not a
-release, because the partition misses its frozen outline (10,172 against
-10,106 um2) and its own clock skew check (93.9 against 80 ps). Changes
-since the 1.0.1 candidate:
+The views committed at 38e9905 and 255069c are of one build of the RTL
+of a7ffed3 at the frozen outline (runs hs-rc8 and top-rc8, runs/rc8.rst).
+They are not a release: one weight SRAM's clock (``u_sram1``) comes 41.7
+ps before the top's register mean against the scheduled 60 ps, outside
+the 15 ps that our clock check allows, and no second build has shown the
+repeat. Changes since the 1.0.1 candidate:
 
 * A lane reset restarts its lane at the same distance from the release as
   the lanes never reset, whenever it falls (Bohol-HBF interface, Resets
@@ -22,6 +23,11 @@ since the 1.0.1 candidate:
   ``scan_en`` is stated as untimed at sign-off, with the tester's hold
   around capture (Bohol-HBF integration notes, Scan).
 * The top's clock gates are ICGx2 SLVT, set before the tree is built.
+* The floorplan holds the outlines fixed at RTL freeze; the partition's
+  clock tree is balanced after the builder, and its buffers and inverters
+  are left as they are by later repairs; the top's registers that
+  broadcast to the partitions' ``cfg_*`` pins sit above the middle of the
+  partition row.
 
 Release 1.0.1
 -------------

@@ -37,7 +37,15 @@ pending rows committed, ``signoff run --release`` gave:
 
 * ``hbf_subarray`` at 38e9905 (``--out build/signoff/release_hbf_subarray``):
   SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, levels, faults.
-* the two runs at 255069c and later are given in the README's status.
+* ``hbf_subarray`` at 255069c (default folder, which the top's ``levels``
+  reads): SIGNOFF PASS, 30 passed.
+* ``bohol_hbf`` at 8ae221a (``--out build/signoff/release_bohol_hbf``):
+  SIGNOFF PASS, 31 passed; not applicable: frozen, antenna, faults.
+  ``rebuilt`` 6 of 6 and ``record`` 18 of 18 pass.
+
+``make handoff`` with those verdicts wrote 24 files and a manifest naming
+8ae221a and both PASS verdicts; ``make handoff-update`` left the committed
+views as they were and changed only the manifest and the two skew tables.
 
 Causes and fixes
 ----------------

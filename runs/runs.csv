@@ -53,3 +53,6 @@ hs-rc6,hbf_subarray,GDS,16.9,0,8.8,0,,,,,hs-rc6 continued at ef7507d from global
 top-p6,bohol_hbf,GDS and sign-off (probe),,,,,,695,,,probe of the top's clock gates on hs-rc6 at 4 and 6 threads: gates set after the tree gave core_clk skew 105.4 ps; set before it (ad81f33) 90.6 ps; sign-off failed only rebuilt, levels and record; see runs/rc7.rst
 hs-rc7,hbf_subarray,GDS and sign-off,9.3,0,8.6,0,0,5094,39364,27.0,clean build of f9e3a4b (RTL a7ffed3); --release at fb18943 SIGNOFF FAIL on goals only (die 10172 um2 over 10106); checks FAIL: core_clk skew 93.9 ps over 80; see runs/rc7.rst
 top-rc7,bohol_hbf,GDS and sign-off,43.2,0,5.9,0,0,702,,20.0,top of the same build with ad81f33's clock-tree stage; own core_clk skew 71.9 ps (was 117.5); see runs/rc7.rst
+hs-rc8,hbf_subarray,CTS (stopped),,,,,,,,,make signoff of d54ba18: repair after the tree could not buffer a clock gate's scan enable that the step had marked do-not-touch (ODB-0370); 81ac947 leaves the gates free; see runs/rc8.rst
+hs-rc8,hbf_subarray,GDS and sign-off,11.3,0,6.2,0,0,5033,38674,27.0,make signoff of 81ac947 at the frozen outline (die 10106 um2); --release at 38e9905 SIGNOFF PASS; core_clk skew 46.3 ps (was 93.9); see runs/rc8.rst
+top-rc8,bohol_hbf,GDS and sign-off,28.9,0,11.4,0,0,773,5336,19.4,top of the same build; own skew 90.2 ps; flat skew 90.2 ps and north inputs 463.3 of 500 ps; u_sram1 clock -41.7 ps against -60 (checks FAIL); see runs/rc8.rst
