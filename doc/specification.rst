@@ -368,14 +368,21 @@ Registers that lie over 35 um from their leaf buffer get a buffer chain of
 their own, fed from the leaf net or from a net above it, whichever ends the
 chain nearest the leaf buffer's own arrival, so that the chain takes the
 place of part of the tree rather than adding to it. Each weight SRAM is
-clocked from a tap on the register tree through a buffer beside its pin,
-chosen among the sizes and flavours of the clock buffers for the arrival
-nearest its scheduled offset. After routing, the timing ECO first sets the
-flavours of the delay buffers so that the top's mean arrival lies 10 ps
-before the partitions' (the top's registers spread wider and later than a
-partition's, and with equal means the hierarchy's skew was 100.4 ps, run
-top-r5), then those of each SRAM's two buffers, from the extracted
-arrivals.
+clocked through a branch of its own: a tap buffer on a register tree net,
+a buffer at least every 40 um of the way and never fewer than three
+segments, and a buffer beside its pin, all LVT. The way runs below the SRAM
+row and up the gap beside the pin. The tap net and the size of the last
+buffer are chosen for the arrival nearest the scheduled offset. A branch of
+one unbuffered wire of 140 to 150 um came out up to 33 ps later routed than
+estimated (run top-rc8); short segments keep the wire's share of the delay
+small, and each buffer is one more flavour step for the ECO. After routing,
+the timing ECO first sets the flavours of the delay buffers so that the
+top's mean arrival lies 10 ps before the partitions' (the top's registers
+spread wider and later than a partition's, and with equal means the
+hierarchy's skew was 100.4 ps, run top-r5). Then, from the extracted
+arrivals, it moves each SRAM's branch one flavour step of one buffer at a
+time, the step that brings the offset nearest the plan, until no step
+brings it nearer.
 
 The 10 ps lead of the top's registers (``ECO_TREE_OFFSET``) is a target
 for the mean of the whole register tree, not an offset of chosen endpoints.

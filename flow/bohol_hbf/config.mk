@@ -111,6 +111,11 @@ export PARTITION_ARRIVAL = $(PROJECT_ROOT)/build/hbf_subarray/views/hbf_subarray
 export LEVEL_SDC     = $(SDC_FILE)
 export SKEW_SCHEDULE = $(PROJECT_ROOT)/flow/skew_schedule.csv
 export CTS_BUF_LIST  = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Each weight SRAM's branch from the register tree has a buffer at least
+# every 40 um of its way and at least three segments, so four buffers or
+# more, each a flavour step for the ECO
+export SRAM_HOP      = 40
+export SRAM_SEGMENTS = 3
 
 # Routing
 # The timing repair at global route removed 77 buffers of the design

@@ -4,7 +4,7 @@
 # cts_prepare.tcl takes every macro clock pin off core_clk, so the builder
 # makes the tree of the top's own registers alone. Here the partitions get a
 # buffered spine from the port, the register tree is delayed to their mean
-# register arrival, and each weight SRAM gets a buffer fed from the
+# register arrival, and each weight SRAM gets a buffered branch from the
 # register tree net whose arrival comes nearest its scheduled offset.
 
 set block [ord::get_db_block]
@@ -419,15 +419,77 @@ foreach line [split [read $schedule] "\n"] {
 close $schedule
 
 # Weight SRAM clocks
-# The buffer beside each SRAM is tried in each size of CTS_BUF_LIST, in
-# its LVT and its RVT flavour, for a finer step than two sizes give (the
-# SRAMs came out 8 to 12 ps off their target in run top-r3).
-set sram_masters [concat $::env(CTS_BUF_LIST) [lmap name $::env(CTS_BUF_LIST) { string map {_75t_L _75t_R} $name }]]
-# Each SRAM gets a buffer beside its clock pin, at the top corner on the
-# side that faces the logic, fed by a tap buffer on a register tree net.
-# The tap moves up the tree from the nearest leaf, one level at a time, and
-# with each size in CTS_BUF_LIST for the SRAM's buffer the arrival is
+# Each SRAM is clocked through a branch of its own: a tap buffer beside the
+# driver of a register tree net, buffers along the way at least every
+# SRAM_HOP um and never fewer than SRAM_SEGMENTS segments, and a buffer
+# beside the SRAM's clock pin, at the top corner on the side that faces the
+# logic. The way runs from the tap down to a channel below the SRAM row,
+# along it, and up the gap beside the pin, so that no buffer is placed on a
+# macro. A branch of one unbuffered wire from the tap to the SRAM's buffer
+# came out 33 and 23 ps later when routed than on placement estimates where
+# that wire ran 140 and 150 um (u_sram0 and u_sram1, run top-rc8), and the
+# ECO's flavour swaps of its two buffers moved u_sram1 back 17.2 ps of the
+# 35.7 needed; the branches with under 60 um of wire were within 5 ps.
+# Short segments keep the wire's share of the delay, and so that error,
+# small, and every buffer of the branch is one more flavour step for the
+# ECO (eco_timing.tcl). The branch is built in LVT, the middle flavour, so
+# that the ECO can move the routed offset either way.
+# The tap moves up the tree from the nearest leaf, one net at a time, and
+# with each size of CTS_BUF_LIST for the SRAM's buffer the arrival is
 # measured there. The net and size that come nearest the target are kept.
+set sram_masters $::env(CTS_BUF_LIST)
+set sram_hop [expr { $::env(SRAM_HOP) * $dbu }]
+set sram_segments $::env(SRAM_SEGMENTS)
+set sram_bottom ""
+foreach entry $::macro_clock_pins {
+  set bottom [[[[lindex $entry 0] getInst] getBBox] yMin]
+  if { $sram_bottom == "" || $bottom < $sram_bottom } {
+    set sram_bottom $bottom
+  }
+}
+set sram_channel [expr { max([$core yMin] + $margin, $sram_bottom - 2 * $dbu) }]
+
+# The buffers of a branch from a tap at (tap_x, tap_y) on feed to the SRAM
+# buffer's input pin, placed along the way described above; returns the
+# new buffers' names
+proc ::sram_branch { prefix feed tap_x tap_y end_x end_y channel hop minimum end_pin } {
+  set channel [expr { min($tap_y, $channel) }]
+  set points [list [list $tap_x $tap_y] [list $tap_x $channel] [list $end_x $channel] [list $end_x $end_y]]
+  set length [expr { ($tap_y - $channel) + abs($end_x - $tap_x) + abs($end_y - $channel) }]
+  set segments [expr { max($minimum, int(ceil($length / double($hop)))) }]
+  set net [clock_buffer ${prefix}_tap $tap_x $tap_y $feed]
+  set names [list ${prefix}_tap]
+  for { set step 1 } { $step < $segments } { incr step } {
+    # The point at this share of the way
+    set left [expr { $length * $step / double($segments) }]
+    for { set leg 0 } { $leg < 3 } { incr leg } {
+      lassign [lindex $points $leg] x0 y0
+      lassign [lindex $points [expr { $leg + 1 }]] x1 y1
+      set span [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+      if { $left <= $span || $leg == 2 } {
+        set share [expr { $span > 0 ? min(1.0, $left / double($span)) : 0.0 }]
+        set x [expr { $x0 + ($x1 - $x0) * $share }]
+        set y [expr { $y0 + ($y1 - $y0) * $share }]
+        break
+      }
+      set left [expr { $left - $span }]
+    }
+    set net [clock_buffer ${prefix}_$step $x $y $net]
+    lappend names ${prefix}_$step
+  }
+  $end_pin connect $net
+  return $names
+}
+
+proc ::remove_branch { names end_pin } {
+  set block [ord::get_db_block]
+  $end_pin disconnect
+  foreach name $names {
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy [$block findNet [string map {clkbuf clknet} $name]]
+  }
+}
+
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root_name
   set sram [$iterm getInst]
@@ -461,24 +523,15 @@ foreach entry $::macro_clock_pins {
   }
 
   set index [llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
-  set tap [odb::dbInst_create $block $buffer_master "clkbuf_sram_tap_$index"]
+  set prefix "clkbuf_sram_$index"
+  set buffer [odb::dbInst_create $block $buffer_master $prefix]
   set net [odb::dbNet_create $block "clknet_sram_[string map {/ _} $sram_name]"]
-  set tap_net [odb::dbNet_create $block "clknet_sram_tap_[string map {/ _} $sram_name]"]
   $net setSigType CLOCK
-  $tap_net setSigType CLOCK
   foreach buffer_pin [$buffer getITerms] {
     if { [$buffer_pin isInputSignal] } {
-      $buffer_pin connect $tap_net
+      set buffer_input $buffer_pin
     } elseif { [$buffer_pin isOutputSignal] } {
       $buffer_pin connect $net
-    }
-  }
-  foreach tap_pin [$tap getITerms] {
-    if { [$tap_pin isInputSignal] } {
-      set tap_input $tap_pin
-    } elseif { [$tap_pin isOutputSignal] } {
-      $tap_pin connect $tap_net
     }
   }
   $iterm connect $net
@@ -488,25 +541,27 @@ foreach entry $::macro_clock_pins {
   } else {
     set buffer_x [expr { $x - 3 * $dbu - [$buffer_master getWidth] }]
   }
-  $buffer setLocation $buffer_x [expr { $y - 2 * $dbu }]
+  set buffer_y [expr { $y - 2 * $dbu }]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  $tap setPlacementStatus PLACED
 
   # The tap sits beside the driver of the net it is on, so that the tree
-  # net sees one short load and the long wire to the SRAM has a strong
-  # driver. Six SRAMs hung on one BUFx8 net had 374 ps of slew.
+  # net sees one short load. Six SRAMs hung on one BUFx8 net had 374 ps of
+  # slew.
   set pin_name "$sram_name/[[$iterm getMTerm] getName]"
   set chosen "NULL"
   set chosen_error 0
   foreach candidate [nets_above $best_leaf] {
-    $tap_input connect $candidate
     set driver [net_driver $candidate]
     if { $driver != "NULL" } {
       lassign [[$driver getInst] getLocation] driver_x driver_y
     } else {
       lassign [list [$port_box xCenter] [$port_box yMin]] driver_x driver_y
     }
-    $tap setLocation [expr { $driver_x + 2 * $dbu }] [expr { max($driver_y - 2 * $dbu, [[$block getCoreArea] yMin]) }]
+    set tap_x [expr { $driver_x + 2 * $dbu }]
+    set tap_y [expr { max($driver_y - 2 * $dbu, [$core yMin] + $margin) }]
+    set names [sram_branch $prefix $candidate $tap_x $tap_y $buffer_x $buffer_y $sram_channel \
+                 $sram_hop $sram_segments $buffer_input]
     set earliest 1e30
     foreach master_name $sram_masters {
       $buffer swapMaster [[ord::get_db] findMaster $master_name]
@@ -515,22 +570,24 @@ foreach entry $::macro_clock_pins {
       set earliest [expr { min($earliest, $arrival) }]
       set error [expr { abs($arrival - $target) }]
       if { $chosen == "NULL" || $error < $chosen_error } {
-        set chosen $candidate
+        set chosen [list $candidate $tap_x $tap_y]
         set chosen_master $master_name
-        set chosen_location [$tap getLocation]
         set chosen_error $error
         set chosen_arrival $arrival
+        set chosen_count [expr { [llength $names] + 1 }]
       }
     }
+    remove_branch $names $buffer_input
     if { $earliest < $target } {
       break
     }
   }
-  $tap_input connect $chosen
-  $tap setLocation {*}$chosen_location
+  lassign $chosen candidate tap_x tap_y
+  sram_branch $prefix $candidate $tap_x $tap_y $buffer_x $buffer_y $sram_channel \
+    $sram_hop $sram_segments $buffer_input
   $buffer swapMaster [[ord::get_db] findMaster $chosen_master]
-  utl::info FLW 952 [format "cts_repair: %s from %s by %s at %.1f ps, target %.1f (registers %.1f, offset %.1f)" \
-    $sram_name [$chosen getName] $chosen_master $chosen_arrival $target $register_mean $offset]
+  utl::info FLW 952 [format "cts_repair: %s from %s by %d buffers, %s at the pin, at %.1f ps, target %.1f (registers %.1f, offset %.1f)" \
+    $sram_name [$candidate getName] $chosen_count $chosen_master $chosen_arrival $target $register_mean $offset]
 }
 
 # DFE clock ports

@@ -168,12 +168,16 @@ if { [env_var_exists_and_non_empty PARTITION_ARRIVAL] && [llength $delay_buffers
 
 # Scheduled clock offsets
 # Each macro on this level's rows of SKEW_SCHEDULE is clocked through a
-# buffer beside its clock pin and a tap buffer on the register tree
-# (cts_repair_bohol_hbf.tcl), sized against placement estimates. Routing
-# moved them: the weight SRAMs ended 52.4 to 81.5 ps early against the
-# planned 60 (run top-r3). Here the two buffers of each macro take the
-# flavours (SLVT, LVT, RVT) whose offset from the mean arrival of the
-# level's unscheduled registers at the slow corner comes nearest the plan.
+# branch of buffers of its own from the register tree
+# (cts_repair_bohol_hbf.tcl), chosen on placement estimates in the LVT
+# flavour. Routed, the weight SRAMs came out 52.4 to 81.5 ps early against
+# the planned 60 (run top-r3), and 24.3 ps early where a branch's wire ran
+# 150 um unbuffered (run top-rc8). Here the branch's buffers take slower or
+# faster flavours (RVT, LVT, SLVT), one step of one buffer at a time: at
+# each turn the step that brings the macro's offset from the mean arrival
+# of the level's unscheduled registers at the slow corner nearest the plan,
+# until no step brings it nearer. The flavours share one layout, so no wire
+# changes.
 proc ::eco_schedule_rows {} {
   set rows {}
   if { ![env_var_exists_and_non_empty SKEW_SCHEDULE] } {
@@ -210,12 +214,33 @@ proc ::eco_register_mean { scheduled } {
   return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
 
-proc ::eco_flavours { inst } {
-  set name [[$inst getMaster] getName]
-  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour] } {
-    return [list [$inst getMaster]]
+# The buffers of a macro's own branch, from its clock pin up: each buffer
+# whose output net has that one load, up to the first net with more
+proc ::eco_branch { iterm } {
+  set branch {}
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set loads 0
+    set driver "NULL"
+    foreach net_pin [$net getITerms] {
+      if { [$net_pin isOutputSignal] } {
+        set driver [$net_pin getInst]
+      } elseif { [$net_pin isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads != 1 || $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    lappend branch $driver
+    set net "NULL"
+    foreach buffer_pin [$driver getITerms] {
+      if { [$buffer_pin isInputSignal] && [$buffer_pin getNet] != "NULL" } {
+        set net [$buffer_pin getNet]
+      }
+    }
   }
-  return [lmap suffix {SL L R} { [ord::get_db] findMaster $stem$suffix }]
+  return $branch
 }
 
 set schedule_rows [eco_schedule_rows]
@@ -241,30 +266,42 @@ if { [llength $scheduled_pins] > 0 } {
   foreach entry $scheduled_pins {
     lassign $entry iterm planned
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set buffer [[net_driver_iterm [$iterm getNet]] getInst]
-    set tap "NULL"
-    foreach buffer_pin [$buffer getITerms] {
-      if { [$buffer_pin isInputSignal] && [$buffer_pin getNet] != "NULL" } {
-        set tap [[net_driver_iterm [$buffer_pin getNet]] getInst]
-      }
+    set branch [eco_branch $iterm]
+    if { [llength $branch] == 0 } {
+      utl::error FLW 976 "eco: $pin_name has no branch of its own to set"
     }
     set before [expr { [get_property [get_pins $pin_name] arrival_max_rise] - $mean }]
-    set best {}
-    foreach tap_master [eco_flavours $tap] {
-      $tap swapMaster $tap_master
-      foreach buffer_master [eco_flavours $buffer] {
-        $buffer swapMaster $buffer_master
-        set offset [expr { [get_property [get_pins $pin_name] arrival_max_rise] - $mean }]
-        if { $best == {} || abs($offset - $planned) < [lindex $best 0] } {
-          set best [list [expr { abs($offset - $planned) }] $tap_master $buffer_master $offset]
+    set offset $before
+    set steps 0
+    while { 1 } {
+      set best {}
+      foreach inst $branch {
+        foreach direction {1 -1} {
+          set next [eco_step_flavour $inst $direction]
+          if { $next == "NULL" } {
+            continue
+          }
+          set previous [$inst getMaster]
+          $inst swapMaster $next
+          set trial [expr { [get_property [get_pins $pin_name] arrival_max_rise] - $mean }]
+          $inst swapMaster $previous
+          if { abs($trial - $planned) < abs($offset - $planned) - 0.05
+               && ($best == {} || abs($trial - $planned) < [lindex $best 0]) } {
+            set best [list [expr { abs($trial - $planned) }] $inst $next $trial]
+          }
         }
       }
+      if { $best == {} } {
+        break
+      }
+      lassign $best error inst next offset
+      $inst swapMaster $next
+      incr steps
     }
-    lassign $best error tap_master buffer_master offset
-    $tap swapMaster $tap_master
-    $buffer swapMaster $buffer_master
-    eco_note [format "schedule: %s %.1f ps from the register mean, planned %.1f; %s and %s give %.1f" \
-      $pin_name $before $planned [$tap_master getName] [$buffer_master getName] $offset]
+    set offset [expr { [get_property [get_pins $pin_name] arrival_max_rise] - $mean }]
+    eco_note [format "schedule: %s %.1f ps from the register mean, planned %.1f; %d flavour steps over its %d buffers (%s) give %.1f" \
+      $pin_name $before $planned $steps [llength $branch] \
+      [join [lmap inst $branch { regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {} }] " "] $offset]
   }
 }
 
