@@ -2,19 +2,19 @@ name,figure,value
 bohol_hbf,bench_cycles,40690
 bohol_hbf,bench_lane_msps,491.52
 bohol_hbf,bench_re_interval_cycles,2
-bohol_hbf,cell_area_um2,773.411
+bohol_hbf,cell_area_um2,779.111
 bohol_hbf,core_area_um2,95061.6
 bohol_hbf,die_area_um2,96612.9
 bohol_hbf,excepted_endpoints,380
 bohol_hbf,exceptions,8
-bohol_hbf,hold_slack_ns,0.011406
+bohol_hbf,hold_slack_ns,0.01118
 bohol_hbf,max_delays_ns,1
 bohol_hbf,period_ns,1
-bohol_hbf,power_mw,177.306
-bohol_hbf,setup_slack_ns,0.0289
+bohol_hbf,power_mw,177.419
+bohol_hbf,setup_slack_ns,0.021994
 bohol_hbf,synth_cells,2979
 bohol_hbf,timed_endpoints,6136
-bohol_hbf,wire_length_um,198242
+bohol_hbf,wire_length_um,198397
 hbf_subarray,bench_cycles,40690
 hbf_subarray,bench_lane_msps,491.52
 hbf_subarray,bench_re_interval_cycles,2
