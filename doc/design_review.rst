@@ -6,7 +6,7 @@ worked concrete cases through the plan and kept only faults it could show.
 DR-1 to DR-13 come from that review, DR-14 to DR-19 from a second review
 of the revised plan, DR-20 to DR-31 from a review of the signed-off
 levels for hand-off, DR-32 to DR-35 from a clean rebuild of release
-1.0, and DR-36 to DR-46 from faults found in the release candidate of
+1.0, and DR-36 to DR-47 from faults found in the release candidate of
 1.0.1 and in its builds. Every fix is part of the specification.
 
 Testbench runs are named by their plusargs. They are all in
@@ -462,6 +462,20 @@ is marked so.
        inverters and buffers behind them, to rows above the middle of
        the partition row.
      - checks-flat (correlation) on runs hs-rc8 and top-rc8
+   * - DR-47
+     - Each weight SRAM was clocked from a tap on the register tree
+       through one wire to a buffer beside its pin, chosen on placement
+       estimates. Where that wire ran 140 and 150 um, routing made the
+       branch 33 and 23 ps later than estimated, and the ECO, which could
+       only swap the flavours of the branch's two buffers, left
+       ``u_sram1`` 41.7 ps before the register mean against the
+       scheduled 60 ps, outside the skew table's 15 ps match.
+     - serious
+     - Each SRAM's branch has a buffer at least every 40 um and at least
+       three segments, all LVT, and the ECO moves every buffer of the
+       branch by flavour steps towards the planned offset.
+     - checks-bohol_hbf and checks-flat (clock tree) on runs hs-rc9 and
+       top-rc9
 
 DR-19 needs no change to the RTL. The integration side is given in the
 Bohol-HBF integration notes, Port budgets.

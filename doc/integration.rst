@@ -294,12 +294,10 @@ its slang front end, Verilator and Icarus Verilog.
 Open items
 ----------
 
-The views are those of runs hs-rc8 and top-rc8 (runs/rc8.rst). The top's
-own register skew and the north inputs' budget are within their limits
-there (90.2 ps against 100, 463.3 ps of 500), and signoff/pending has one
-row of our own checks: the weight SRAM ``u_sram1`` is clocked 41.7 ps
-before the top's register mean against the scheduled 60 ps (36.6 ps in
-the flat run), outside the 15 ps match. Sign-off's setup and hold pass at
-its pins. These limits stay open as well:
+The views are those of runs hs-rc9 and top-rc9 (runs/rc9.rst), which
+pass sign-off at both levels and every check of our own; signoff/pending
+is empty. The six weight SRAM clocks lie -58.6 to -61.5 ps from the top's
+register mean against the scheduled -60 ps (-53.0 to -55.8 ps in the flat
+run). These limits stay open:
 
 #. Insertion delay at TT is not measured by our checks.

@@ -4,12 +4,13 @@ Bohol-HBF release notes
 Not released: the RTL repairs
 -----------------------------
 
-The views committed at 38e9905 and 255069c are of one build of the RTL
-of a7ffed3 at the frozen outline (runs hs-rc8 and top-rc8, runs/rc8.rst).
-They are not a release: one weight SRAM's clock (``u_sram1``) comes 41.7
-ps before the top's register mean against the scheduled 60 ps, outside
-the 15 ps that our clock check allows, and no second build has shown the
-repeat. Changes since the 1.0.1 candidate:
+The committed views are of one build of the RTL of a7ffed3 at the
+frozen outline, from one commit (c0a8af7; runs hs-rc9 and top-rc9,
+runs/rc9.rst): the partition's as committed at 38e9905, which this build
+repeated byte for byte, and the top's at 66b6e34. Sign-off passes with
+``--release`` at both levels and every check of our own passes. They are
+not a release: no release has been cut from them. Changes since the 1.0.1
+candidate:
 
 * A lane reset restarts its lane at the same distance from the release as
   the lanes never reset, whenever it falls (Bohol-HBF interface, Resets
@@ -28,6 +29,9 @@ repeat. Changes since the 1.0.1 candidate:
   are left as they are by later repairs; the top's registers that
   broadcast to the partitions' ``cfg_*`` pins sit above the middle of the
   partition row.
+* Each weight SRAM is clocked through a buffered branch of its own, and
+  the timing ECO steps the flavour of every buffer of it towards the
+  scheduled offset.
 
 Release 1.0.1
 -------------

@@ -56,3 +56,6 @@ top-rc7,bohol_hbf,GDS and sign-off,43.2,0,5.9,0,0,702,,20.0,top of the same buil
 hs-rc8,hbf_subarray,CTS (stopped),,,,,,,,,make signoff of d54ba18: repair after the tree could not buffer a clock gate's scan enable that the step had marked do-not-touch (ODB-0370); 81ac947 leaves the gates free; see runs/rc8.rst
 hs-rc8,hbf_subarray,GDS and sign-off,11.3,0,6.2,0,0,5033,38674,27.0,make signoff of 81ac947 at the frozen outline (die 10106 um2); --release at 38e9905 SIGNOFF PASS; core_clk skew 46.3 ps (was 93.9); see runs/rc8.rst
 top-rc8,bohol_hbf,GDS and sign-off,28.9,0,11.4,0,0,773,5336,19.4,top of the same build; own skew 90.2 ps; flat skew 90.2 ps and north inputs 463.3 of 500 ps; u_sram1 clock -41.7 ps against -60 (checks FAIL); see runs/rc8.rst
+top-t1,bohol_hbf,clock tree to ECO (trial),15.4,0,11.4,0,0,,,,trial of c0a8af7 on hs-rc8 and top-rc8's placement: clock tree; global and detailed route; ECO; SRAM branches of 4 to 6 buffers; SRAM clocks routed -46.5 to -61.4 ps; after the ECO -58.6 to -61.4 ps; setup and hold from the ECO's sign-off-view timing; not signed off; see runs/rc9.rst
+hs-rc9,hbf_subarray,GDS and sign-off,11.3,0,6.2,0,0,5033,38674,27.0,make signoff of c0a8af7 from an empty build folder; hand-off views byte for byte those of hs-rc8; --release at c0a8af7 SIGNOFF PASS; see runs/rc9.rst
+top-rc9,bohol_hbf,GDS and sign-off,22.0,0,11.2,0,0,779,5363,19.3,top of the same build; SRAM branches of 4 to 6 buffers; SRAM clocks -58.6 to -61.5 ps (flat -53.0 to -55.8) against -60; own skew 90.1 ps; flat skew 90.1 ps; all own checks PASS; see runs/rc9.rst

@@ -13,62 +13,56 @@ hardened partition `hbf_subarray`, each with two delay-line register files.
 
 ![bohol_hbf routed: four partitions in a row along the south edge, the six weight SRAMs at the north edge](runs/bohol_hbf_routed.png)
 
-*The routed top (run top-rc8): the four `hbf_subarray` partitions in a row
+*The routed top (run top-rc9): the four `hbf_subarray` partitions in a row
 along the south edge, the six weight SRAMs at the north edge, the top's
 logic between them, coloured by unit. runs/hbf_subarray_routed.png shows a
-partition (run hs-rc8), runs/bohol_hbf_clock_tree.png the top's clock tree
+partition (run hs-rc9), runs/bohol_hbf_clock_tree.png the top's clock tree
 and runs/bohol_hbf_density.png its cell density.*
 
 Status
 ------
 
-Sign-off passes at both levels (SIGNOFF PASS with `--release`), but one
-of our own checks fails at the top, so the design is not yet released. It carries the
-RTL of a7ffed3, which mends three faults of the 1.0.1 candidate (a lane
-reset left its lane behind the other three, old delay-line words reached
-the lanes after a core reset, and a core reset during a register read
-reloaded the read data while the port could take it) and a fourth found
-in the first mend (runs/rtl-1.0.1.rst). The figures come from one build
-of both levels, runs hs-rc8 and top-rc8: `make signoff` at 8 threads in a
-fresh checkout with an empty build folder, started at d54ba18 and, after
-that start stopped in the partition's clock-tree step, run again at 81ac947
-from the stages it had made (runs/rc8.rst). Its
-views and figures are committed at 38e9905 (partition) and 255069c (top),
-and `signoff run --release` gave:
+Sign-off passes at both levels (SIGNOFF PASS with `--release`), and every
+check of our own passes on the same build. No release has been cut from
+it. It carries the RTL of a7ffed3, which mends three faults of the 1.0.1
+candidate (a lane reset left its lane behind the other three, old
+delay-line words reached the lanes after a core reset, and a core reset
+during a register read reloaded the read data while the port could take
+it) and a fourth found in the first mend (runs/rtl-1.0.1.rst). The figures
+come from one build of both levels from one commit, runs hs-rc9 and
+top-rc9: `make signoff` of c0a8af7 at 8 threads in a fresh checkout with
+an empty build folder (runs/rc9.rst). The partition's hand-off views came
+out byte for byte those of the build before it (hs-rc8) and stay as
+committed; the top's views and figures are committed at 66b6e34.
+`signoff run --release` gave:
 
-* `hbf_subarray` at 38e9905, and again at 255069c into the folder that
-  the top's `levels` check reads: SIGNOFF PASS, 30 checks passed. The die is
-  the outline fixed at RTL freeze, 123.12 x 82.08 um (10,106 um2), which
-  the floorplan now holds instead of deriving it from each netlist.
-* `bohol_hbf` at 8ae221a: SIGNOFF PASS, 31 checks passed, `levels`
-  among them on the partition's passing report.
+* `hbf_subarray` at c0a8af7: SIGNOFF PASS, 30 checks passed. The die is
+  the outline fixed at RTL freeze, 123.12 x 82.08 um (10,106 um2).
+* `bohol_hbf` at 66b6e34: SIGNOFF PASS, 31 checks passed, `levels` among
+  them on the partition's passing report.
 
-Our own checks on that build: the partition's core_clk skew is 46.3 ps
-against 80 (93.9 ps in hs-rc7), now that the flow delays the clock gates
-and leaves that the tree builder clocked early and keeps the tree's
-buffers as built. The top's own registers spread over 90.2 ps against
-100, and the flat run has 90.2 ps across the hierarchy against 100. The
-flat run meets timing in both modes at SS, TT and FF, and every port
-budget holds; the north inputs use 463.3 ps of 500 (511.9 ps in top-rc7),
-since the registers that broadcast to the partitions' `cfg_*` pins now
-sit above the middle of the partition row. What fails: the weight SRAM
-`u_sram1` is clocked 41.7 ps before the top's register mean (36.6 ps in
-the flat run) against the scheduled 60 ps, outside the 15 ps match of the
-skew table; the other five SRAMs are within 4.1 ps of the plan, and
-sign-off's setup and hold pass at the SRAM's pins. That row is open in
-signoff/pending. `scan_en` is not timed at sign-off (row below).
+Our own checks on that build (`make signoff` runs them) all pass. The
+partition's core_clk skew is 46.3 ps against 80. The top's own registers
+spread over 90.1 ps against 100, and the flat run has 90.1 ps across the
+hierarchy against 100. The six weight SRAM clocks lie -58.6 to -61.5 ps
+from the top's register mean against the scheduled -60 ps, and -53.0 to
+-55.8 ps in the flat run, all within the 15 ps match: each SRAM has a
+buffered clock branch of its own, and the timing ECO steps the flavour of
+every buffer of it towards the offset. The flat run
+meets timing in both modes at SS, TT and FF, and every port budget holds
+(north inputs 437.8 ps of 500). `scan_en` is not timed at sign-off (row
+below).
 
 Release 1.0.1 is not cut, and 1.0 (commit 6a1e42d, no tag) is the last
-release. What is open is in signoff/pending, with its figure and cause.
-Power and IR drop rest on the SRAMs' typical-only view and are estimates.
-Insertion delay at TT is not measured by our checks. A second build of
-this commit has not run, so its repeat is not shown. The tables of the
-integration notes are still those of hs-rc3 and top-rc3 and were not
-regenerated from this build. No ECO script or metal patch of an earlier
-layout stands outside the build: the timing ECO (`make eco-LEVEL`) is a
-stage of every build.
+release. signoff/pending is empty. Power and IR drop rest on the SRAMs'
+typical-only view and are estimates. Insertion delay at TT is not measured
+by our checks. The partition's hold is +6.2 ps at FF, met but inside its
+10 ps guard band. The tables of the integration notes are still those of
+hs-rc3 and top-rc3 and were not regenerated from this build. No ECO
+script or metal patch of an earlier layout stands outside the build: the
+timing ECO (`make eco-LEVEL`) is a stage of every build.
 
-The figures below are of hs-rc8 and top-rc8 unless a row names another
+The figures below are of hs-rc9 and top-rc9 unless a row names another
 run.
 
 | target | limit | measured | run |
@@ -81,26 +75,26 @@ run.
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% at both levels; the six survivors are proved equivalent by `make proofs` (8 of 8 proofs), some of which leave out part of the legal inputs | sign-off mutants; runs/mutants.rst |
 | coverage | 90% of lines and branches | partition 98.5% and 96.6%; top 98.7% and 97.4% | sign-off coverage |
 | outline | partition 10,106 um2, top 96,613 um2 (RTL freeze) | partition 10,106 um2, top 96,613 um2 | sign-off goals |
-| setup WNS, func, SS | met | partition +11.3 ps, top +28.9 ps | sign-off slack |
-| hold WNS, FF | met | partition +6.2 ps, top +11.4 ps | same |
+| setup WNS, func, SS | met | partition +11.3 ps, top +22.0 ps | sign-off slack |
+| hold WNS, FF | met | partition +6.2 ps, top +11.2 ps | same |
 | `scan_en` | not timed at sign-off (Bohol-HBF integration notes, Scan) | not timed: both sign-off modes hold it by case analysis, so the setup and hold rows do not cover it; the flow alone bounds it to one core cycle at SS, and the tester holds it steady for two shift cycles (10 ns) before the first capture edge and after the last | flow SDC |
 | guard bands | setup and hold 10 ps (specification, Guard bands) | partition hold +6.2 ps, short of it where the ECO had no slower flavour left; the rest over 10 ps | same |
-| skew in a partition / across the hierarchy | 80 / 100 ps | partition 46.3 ps; top's own registers 90.2 ps; flat 90.2 ps | checks-hbf_subarray, checks-bohol_hbf, checks-flat |
-| scheduled SRAM clock offsets | -60 ps within 15 ps | five SRAMs -58.3 to -64.1 ps; **`u_sram1` -41.7 ps (flat -36.6 ps), fails** | checks-bohol_hbf, checks-flat |
-| flat against hierarchical | agree; partition budgets hold | timing met in both modes at SS, TT and FF (core_clk +13.9 ps setup at SS, +7.0 ps hold at FF); north inputs 463.3 of 500 ps, modulator inputs 487.8 of 520, north outputs 576.9 of 620, modulator outputs 483.5 of 600, lane outputs 1039.1 of 1100, scan inputs 472.8 of 540 | checks-flat |
-| port registers against the mean arrival | 5% of the period (50 ps) | partition 23.6 ps, top 33.7 ps | sign-off clocks |
-| clock-pin slew at TT | 60 ps | partition 26.5 ps, top 45.9 ps | sign-off clocks |
+| skew in a partition / across the hierarchy | 80 / 100 ps | partition 46.3 ps; top's own registers 90.1 ps; flat 90.1 ps | checks-hbf_subarray, checks-bohol_hbf, checks-flat |
+| scheduled SRAM clock offsets | -60 ps within 15 ps | top -58.6 to -61.5 ps, flat -53.0 to -55.8 ps, six of six within (runs/skew_table.csv, runs/skew_table_flat.csv) | checks-bohol_hbf, checks-flat |
+| flat against hierarchical | agree; partition budgets hold | timing met in both modes at SS, TT and FF (core_clk +13.9 ps setup at SS, +7.0 ps hold at FF); north inputs 437.8 of 500 ps, modulator inputs 484.3 of 520, north outputs 595.7 of 620, modulator outputs 481.7 of 600, lane outputs 1039.3 of 1100, scan inputs 519.7 of 540 | checks-flat |
+| port registers against the mean arrival | 5% of the period (50 ps) | partition 23.6 ps, top 34.8 ps | sign-off clocks |
+| clock-pin slew at TT | 60 ps | partition 26.5 ps, top 47.3 ps | sign-off clocks |
 | data slew, capacitance, fanout | kit limits, 320 ps slew at SS | met at both levels | sign-off electrical |
-| hold buffers | under 8% of cell area per level | partition 3.31%; top 5.11%, 391 buffers | checks-LEVEL |
+| hold buffers | under 8% of cell area per level | partition 3.31%; top 5.07%, 391 buffers | checks-LEVEL |
 | static IR drop per rail | 1% partition, 2% top | partition 0.42%; top 1.90%, fed at the bumps | sign-off ir (estimates, typical-only SRAM power) |
 | router DRC, deck DRC, LVS | none | 0 at both levels | sign-off routing, drc, lvs |
 | scan shift | every chain | 23 of 23 chains through the final netlists | checks-LEVEL |
 | timing views against layout | within 2% or 2 ps | partition none outside at SS, TT and FF | view_check.tcl |
 | four-state reset | no unknown control output | 19 outputs known after reset, RTL and netlist | checks-bohol_hbf |
-| SLVT share of cells | at most 28% | partition 27.0%, top 19.4% | checks-LEVEL |
-| known-risk paths | met | every group met in both modes at SS and FF at each level, least setup 52.0 ps (`fh_ready`, top) | risk_paths.tcl |
+| SLVT share of cells | at most 28% | partition 27.0%, top 19.3% | checks-LEVEL |
+| known-risk paths | met | every group met in both modes at SS and FF at each level, least setup 54.4 ps (`fh_ready`, flat) | risk_paths.tcl |
 | cells | | 34,817 synthesized a partition, 2,979 at the top | sign-off size |
-| power on the workload | | partition 35.1 mW, whole block 177.3 mW | sign-off power (estimates) |
+| power on the workload | | partition 35.1 mW, whole block 177.4 mW | sign-off power (estimates) |
 
 Layout of the repository
 ------------------------
