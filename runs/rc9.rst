@@ -34,6 +34,9 @@ views were top-rc8's. With the top's views and figures committed at
 * ``bohol_hbf`` at 66b6e34 (``--out build/signoff/release_bohol_hbf``):
   SIGNOFF PASS, 31 passed; not applicable: frozen, antenna, faults.
   ``rebuilt`` 6 of 6 and ``record`` 18 of 18 pass.
+* Both again at b933545, which adds this record and the documents
+  (``--out build/signoff/release2_LEVEL``): ``hbf_subarray`` SIGNOFF PASS,
+  30 passed; ``bohol_hbf`` SIGNOFF PASS, 31 passed.
 
 ``make handoff`` with those two verdicts wrote 24 files and a manifest
 naming 66b6e34 and both PASS verdicts; ``make handoff-update`` changed only

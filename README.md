@@ -36,10 +36,11 @@ out byte for byte those of the build before it (hs-rc8) and stay as
 committed; the top's views and figures are committed at 66b6e34.
 `signoff run --release` gave:
 
-* `hbf_subarray` at c0a8af7: SIGNOFF PASS, 30 checks passed. The die is
+* `hbf_subarray` at c0a8af7, and again at b933545: SIGNOFF PASS, 30 checks
+  passed. The die is
   the outline fixed at RTL freeze, 123.12 x 82.08 um (10,106 um2).
-* `bohol_hbf` at 66b6e34: SIGNOFF PASS, 31 checks passed, `levels` among
-  them on the partition's passing report.
+* `bohol_hbf` at 66b6e34, and again at b933545: SIGNOFF PASS, 31 checks
+  passed, `levels` among them on the partition's passing report.
 
 Our own checks on that build (`make signoff` runs them) all pass. The
 partition's core_clk skew is 46.3 ps against 80. The top's own registers
