@@ -380,7 +380,7 @@ final-bohol_hbf: $(BUILD)/bohol_hbf/routed.png $(BUILD)/bohol_hbf/clock_tree.png
 # checks and early sign-off, and the top is synthesized on the partition's
 # placement views for its own early sign-off.
 .PHONY: ci ci-model ci-signoff early-bohol_hbf
-ci: ci-model ci-signoff ci-flow proofs
+ci: ci-model ci-signoff ci-bench-partition ci-flow proofs
 	$(MAKE) --no-print-directory early-bohol_hbf TOP_VIEWS=placed
 
 ci-model:
@@ -391,13 +391,20 @@ ci-model:
 proofs:
 	$(PYTHON) formal/run_proofs.py --out $(BUILD)/formal
 
-# The reset, vector and delay tests with the partitions at TAPS 4 to 8
-.PHONY: bench-taps
+# The reset, vector and delay tests with the partitions at TAPS 4 to 8, and
+# the partition's own bench at the same TAPS
+.PHONY: bench-taps ci-bench-partition
 bench-taps:
 	$(PYTHON) scripts/bench_taps.py --taps 4 5 6 7 8 --out $(BUILD)/bench_taps --jobs $(NUM_CORES)
+	$(PYTHON) scripts/bench_taps.py --bench partition --taps 4 5 6 7 8 --out $(BUILD)/bench_partition --jobs $(NUM_CORES)
+
+# Sign-off counts the partition's bench for coverage and mutants but doesn't
+# run it as a bench check, so CI runs it as configured and at the widest TAPS
+ci-bench-partition:
+	$(PYTHON) scripts/bench_taps.py --bench partition --taps 4 8 --out $(BUILD)/bench_partition --jobs $(NUM_CORES)
 
 ci-signoff:
-	signoff run signoff/hbf_subarray.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hbf_subarray
+	signoff run signoff/hbf_subarray.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_hbf_subarray
 	signoff run signoff/bohol_hbf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bohol_hbf
 
 # Sign-off reads the partition's views from views/, where CI, which routes

@@ -11,7 +11,8 @@ levels for hand-off, DR-32 to DR-35 from a clean rebuild of release
 
 Testbench runs are named by their plusargs. They are all in
 ``tb/bohol_hbf_tb.sv`` and run with ``signoff run signoff/bohol_hbf.toml
---only bench``. Their results come from sign-off and are not recorded here.
+--only bench``, apart from the partition's own runs in
+``tb/hbf_subarray_tb.sv`` (``make ci-bench-partition``). Their results come from sign-off and are not recorded here.
 Flow items are covered by the runs named in runs/, and what has not run yet
 is marked so.
 

@@ -2,7 +2,7 @@ Bohol-HBF interface
 ===================
 
 This document specifies what is seen at the ports and registers of
-``bohol_hbf`` and of its partition ``hbf_subarray``. The testbench and the
+``bohol_hbf`` and of its partition ``hbf_subarray``. The testbenches and the
 reference model (``model/hbf_model.py``) are written from it. Times are in
 cycles of the port's clock unless a unit is given. ``N`` is a partition
 index, 0 to 3, counted west to east.

@@ -795,6 +795,22 @@ It times both modes at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V,
 skew at the port registers, slew, capacitance and fanout. It also checks
 placement, routing, the power grid, static IR drop, DRC and LVS.
 
+The top's bench sees the partition's ports only through the top, where a fault
+such as ``cfg_rvalid`` high during a core reset never shows, because the top's
+register bus is in reset in the same cycles. The partition therefore has a
+bench of its own (``tb/hbf_subarray_tb.sv``, runs ``registers`` and
+``reset``). It drives ``hbf_subarray`` alone and checks in every cycle that
+``cfg_rvalid`` answers exactly the requests of two cycles before, the register
+values and widths, and the ports that a reset holds off. Sign-off counts it
+for coverage and mutants, though neither as a bench check nor at a release, so
+CI runs it at TAPS 4 and 8. Sign-off's ``faults`` check plants that
+``cfg_rvalid`` fault (``tests/cases/cfg_rvalid_in_reset.patch``) and needs
+this bench to fail on it. The bench leaves unchecked what the interface leaves
+open: whether a request in the two cycles before reset entry is answered,
+``cfg_rdata`` outside a response, the first cycle of the sample discard after
+a reset, and the values of ``mod_re_data`` and ``lane_data``, which the top's
+bench checks end to end.
+
 The project's own scripts cover the rest:
 
 * scan shift simulation through every chain,
@@ -817,7 +833,8 @@ The project's own scripts cover the rest:
   (``make proofs``).
 
 CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants
-and, from RTL freeze, coverage. It also takes ``hbf_subarray`` through global
+and, from RTL freeze, coverage, and ``faults`` at the partition. It runs the
+partition's own bench too. It also takes ``hbf_subarray`` through global
 placement with its own checks and runs ``signoff run --early`` on each level.
 ``make signoff`` rebuilds every level from a clean checkout to GDS and runs the
 command and the scripts. It takes hours, so it runs outside CI. The design is

@@ -83,6 +83,19 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The partition's own bench drives hbf_subarray alone and checks its ports in
+# every cycle, resets included, which the top's bench can't see.
+[[extra_bench]]
+top = "hbf_subarray_tb"
+files = ["tb/hbf_subarray_tb.sv"]
+plusargs = ["+test=registers", "+test=reset"]
+
+# A fault that only the partition's bench shows
+[[fault]]
+patch = "tests/cases/cfg_rvalid_in_reset.patch"
+command = "make ci-bench-partition"
+says = "cfg_rvalid 1 with no request two cycles earlier"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
