@@ -59,3 +59,4 @@ top-rc8,bohol_hbf,GDS and sign-off,28.9,0,11.4,0,0,773,5336,19.4,top of the same
 top-t1,bohol_hbf,clock tree to ECO (trial),15.4,0,11.4,0,0,,,,trial of c0a8af7 on hs-rc8 and top-rc8's placement: clock tree; global and detailed route; ECO; SRAM branches of 4 to 6 buffers; SRAM clocks routed -46.5 to -61.4 ps; after the ECO -58.6 to -61.4 ps; setup and hold from the ECO's sign-off-view timing; not signed off; see runs/rc9.rst
 hs-rc9,hbf_subarray,GDS and sign-off,11.3,0,6.2,0,0,5033,38674,27.0,make signoff of c0a8af7 from an empty build folder; hand-off views byte for byte those of hs-rc8; --release at c0a8af7 SIGNOFF PASS; see runs/rc9.rst
 top-rc9,bohol_hbf,GDS and sign-off,22.0,0,11.2,0,0,779,5363,19.3,top of the same build; SRAM branches of 4 to 6 buffers; SRAM clocks -58.6 to -61.5 ps (flat -53.0 to -55.8) against -60; own skew 90.1 ps; flat skew 90.1 ps; all own checks PASS; see runs/rc9.rst
+hs-rc10,hbf_subarray,GDS and sign-off,11.3,0,6.2,0,0,5033,,,make signoff-hbf_subarray of 73e8249 (partition's own bench and its fault) from an empty build folder; hand-off views byte for byte those committed; --release SIGNOFF PASS 31 checks with faults; own checks not run; see runs/hs-rc10.rst

@@ -42,6 +42,13 @@ committed; the top's views and figures are committed at 66b6e34.
 * `bohol_hbf` at 66b6e34, and again at b933545: SIGNOFF PASS, 31 checks
   passed, `levels` among them on the partition's passing report.
 
+The partition's own bench (`tb/hbf_subarray_tb.sv`) and the fault that
+sign-off's `faults` check plants for it came after those runs, at 73e8249.
+The partition was built again from that commit (run hs-rc10,
+runs/hs-rc10.rst), its hand-off views came out byte for byte those
+committed, and `signoff run --release` gave SIGNOFF PASS with 31 checks,
+`faults` among them. The top was not built again at that commit.
+
 Our own checks on that build (`make signoff` runs them) all pass. The
 partition's core_clk skew is 46.3 ps against 80. The top's own registers
 spread over 90.1 ps against 100, and the flat run has 90.1 ps across the
